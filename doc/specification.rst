@@ -782,14 +782,18 @@ that every bank must match, and no stage can be added.
 3.5 Write path
 --------------
 
-A write leaves the lane's adapted-row register at edge 7 of its symbol, is
-registered in the column station at edge 8 and is written into the SRAM at
-edge 9. The bank request, enable and write-data registers of every bank sit in
-its column station, so the SRAM pins are driven from a few microns away.
+A write leaves the thread's row slot, which takes the adapted row at edge 7 of
+its symbol, for the thread's write head register at edge 8 at the earliest. The
+head requests the bank, the column station registers the granted row at the
+next edge and the SRAM writes it one edge later. The bank request, enable and
+write-data registers of every bank sit in its column station, so the SRAM pins
+are driven from a few microns away.
 
-Each thread has its own write port into the crossbar, with a small write queue
-whose head is the adapted-row register itself when the queue is empty. A lane
-can therefore commit two writes a cycle against its demand of one. With one
+Each thread has its own write port into the crossbar. A queue of up to six row
+slots feeds a one-row head register, so the wires to the far column stations
+start at flops and not at the six-slot select. A slot stays pending, and
+blocks a read of its row, until its head write is granted. A lane can
+therefore commit two writes a cycle against its demand of one. With one
 write port per lane, reads and the other lane's writes would refuse about 15%
 of the writes (estimate) and the backlog would grow until the hold rule held
 back reads. A fixed symbol or a literal makes no write.

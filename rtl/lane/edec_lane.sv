@@ -611,12 +611,12 @@ module edec_lane
                       LANE, t, thread[t].history.entry_row[0], read_request_bank, read_request_address);
       end
       if (!reset && write_request_valid[t]) begin
-        assert ((int'(write_request_bank[t]) == int'(thread[t].history.slot_row[thread[t].history.head_slot]) % NUM_BANKS)
+        assert ((int'(write_request_bank[t]) == int'(thread[t].history.slot_row[thread[t].history.write_head_slot]) % NUM_BANKS)
                 && (int'(write_request_address[t]) == ROWS_PER_BANK_SET * SET
-                                                      + int'(thread[t].history.slot_row[thread[t].history.head_slot]) / NUM_BANKS)
-                && (ROWS_PER_BANK_SET * SET + int'(thread[t].history.slot_row[thread[t].history.head_slot]) / NUM_BANKS < 256))
+                                                      + int'(thread[t].history.slot_row[thread[t].history.write_head_slot]) / NUM_BANKS)
+                && (ROWS_PER_BANK_SET * SET + int'(thread[t].history.slot_row[thread[t].history.write_head_slot]) / NUM_BANKS < 256))
           else $error("address-below-256: lane %0d thread %0d writes row %0d at bank %0d word %0d",
-                      LANE, t, thread[t].history.slot_row[thread[t].history.head_slot],
+                      LANE, t, thread[t].history.slot_row[thread[t].history.write_head_slot],
                       write_request_bank[t], write_request_address[t]);
       end
     end

@@ -148,16 +148,24 @@ module edec_lane_history
   // --------------------------------------------------------------------------
   // Write queue
   // --------------------------------------------------------------------------
-  logic [2:0] queue_slot [SLOTS];
-  logic [2:0] queue_head;
-  logic [2:0] queue_tail;
-  logic [2:0] queue_count;
-  logic [2:0] head_slot;
-  logic       queue_push;
-  logic       queue_pop;
+  logic [2:0]                queue_slot [SLOTS];
+  logic [2:0]                queue_head;
+  logic [2:0]                queue_tail;
+  logic [2:0]                queue_count;
+  logic [2:0]                head_slot;
+  logic                      queue_push;
+  logic                      queue_pop;
+  logic                      write_head_valid;
+  logic [2:0]                write_head_slot;
+  logic [BANK_BITS-1:0]      write_head_bank;
+  logic [WORD_BITS-1:0]      write_head_address;
+  logic [ROW_BITS-1:0]       write_head_data;
+  logic                      write_head_enable;
+  logic                      write_head_clock;
+  logic [ROW_BITS-1:0]       write_head_input;
 
   assign queue_push = row_write && row_write_queued;
-  assign queue_pop  = write_request_valid && write_grant;
+  assign queue_pop  = (queue_count != 3'd0) && (!write_head_valid || write_grant);
   assign head_slot  = queue_slot[queue_head];
 
   always_ff @(posedge clock) begin
@@ -176,11 +184,50 @@ module edec_lane_history
         slot_pending[row_write_slot] <= 1'b1;
       end
       if (queue_pop) begin
-        queue_head              <= (queue_head == 3'(SLOTS - 1)) ? 3'd0 : queue_head + 3'd1;
-        slot_pending[head_slot] <= 1'b0;
+        queue_head <= (queue_head == 3'(SLOTS - 1)) ? 3'd0 : queue_head + 3'd1;
+      end
+      if (write_head_valid && write_grant) begin
+        slot_pending[write_head_slot] <= 1'b0;
       end
       queue_count <= queue_count + 3'(queue_push) - 3'(queue_pop);
     end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write head
+  // --------------------------------------------------------------------------
+  // The oldest queued row is copied into a head register before it requests
+  // a bank, so the long wires to the column stations start at flops and not
+  // at the six-slot select. Its slot stays pending until the grant.
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      write_head_valid   <= 1'b0;
+      write_head_slot    <= '0;
+      write_head_bank    <= '0;
+      write_head_address <= '0;
+    end else if (queue_pop) begin
+      write_head_valid   <= 1'b1;
+      write_head_slot    <= head_slot;
+      write_head_bank    <= slot_bank[head_slot];
+      write_head_address <= slot_address[head_slot];
+    end else if (write_grant) begin
+      write_head_valid   <= 1'b0;
+    end
+  end
+
+  assign write_head_enable = queue_pop || reset;
+  assign write_head_input  = reset ? '0 : slot_data[head_slot];
+
+  edec_clock_gate write_head_gate (
+    .clock       (clock),
+    .enable      (write_head_enable),
+    .test_enable (scan_en),
+    .gated_clock (write_head_clock)
+  );
+
+  always_ff @(posedge write_head_clock) begin
+    write_head_data <= write_head_input;
   end
 
   always_ff @(posedge clock) begin
@@ -191,10 +238,10 @@ module edec_lane_history
     end
   end
 
-  assign write_request_valid   = queue_count != 3'd0;
-  assign write_request_bank    = slot_bank[head_slot];
-  assign write_request_address = slot_address[head_slot];
-  assign write_request_data    = slot_data[head_slot];
-  assign writes_idle           = queue_count == 3'd0;
+  assign write_request_valid   = write_head_valid;
+  assign write_request_bank    = write_head_bank;
+  assign write_request_address = write_head_address;
+  assign write_request_data    = write_head_data;
+  assign writes_idle           = (queue_count == 3'd0) && !write_head_valid;
 
 endmodule
