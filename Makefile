@@ -9,7 +9,7 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
 PYTHON       ?= python3
 
-.PHONY: all ci model-test lint bench mutants early signoff clean
+.PHONY: all ci model-test lint bench mutants early signoff own-checks clean
 
 all: place
 
@@ -48,8 +48,26 @@ early: $(FLOW_BUILD)/3_place.odb
 # CI places without timing-driven rebuffering, which takes a third of the
 # time. Placed timing is judged on the timing-driven run of make place.
 ci: model-test
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/ci
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) place early check-floorplan four-state PLACE_TIMING_DRIVEN=0
+
+# ----------------------------------------------------------------------------
+# Sign-off of the routed block
+# ----------------------------------------------------------------------------
+# Every check runs even when an earlier one fails, and the target fails at
+# the end if any did. The verdict and figures are in build/signoff/edec.
+OWN_CHECKS := check-floorplan check-layout check-clock-tree four-state-final scan-shift read-latency
+
+signoff: gds
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/edec || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+four-state-final: $(FLOW_BUILD)/6_final.v
+	FOUR_STATE_OUT=$(FLOW_ROOT)/build/four_state/final $(MAKE) four-state FOUR_STATE_NETLIST=$(FLOW_BUILD)/6_final.v
 
 clean:
 	rm -rf build/flow build/signoff build/lint.log

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 open_stage $build_dir/3_place.odb
-read_sdc $repository_root/constraints/edec_func.sdc
+read_flow_constraints
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

@@ -4,8 +4,9 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/stage_constraints.tcl
 open_stage $build_dir/3_1_global.odb
-read_sdc $repository_root/constraints/edec_func.sdc
+read_stage_constraints
 set_dont_use [get_lib_cells $dont_use_cells]
 
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ============================================================================
 # flow.mk
-# Make targets of the edec flow through placement
+# Make targets of the edec flow from RTL to GDS
 # ============================================================================
 
 FLOW_ROOT           := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -19,12 +19,18 @@ OPENROAD_RUN         = $(OPENROAD) -no_splash -threads $(FLOW_THREADS) -exit
 RTL_SOURCES         := $(FLOW_ROOT)/rtl/edec_pkg.sv $(sort $(wildcard $(FLOW_ROOT)/rtl/*/*.sv)) $(FLOW_ROOT)/rtl/edec.sv
 FLOW_COMMON         := $(FLOW_SCRIPTS)/settings.tcl $(FLOW_SCRIPTS)/open.tcl
 FUNC_SDC            := $(FLOW_ROOT)/constraints/edec_func.sdc
+STAGE_COMMON        := $(FLOW_COMMON) $(FLOW_SCRIPTS)/stage_constraints.tcl $(FLOW_SCRIPTS)/reports.tcl
 
-.PHONY: synth floorplan place check-floorplan congestion layout-image flow-force
+.PHONY: synth floorplan place clock-tree global-route route finish gds check-floorplan congestion layout-image flow-force
 
-synth:     $(FLOW_BUILD)/1_synth.v
-floorplan: $(FLOW_BUILD)/2_floorplan.odb
-place:     $(FLOW_BUILD)/3_place.odb
+synth:        $(FLOW_BUILD)/1_synth.v
+floorplan:    $(FLOW_BUILD)/2_floorplan.odb
+place:        $(FLOW_BUILD)/3_place.odb
+clock-tree:   $(FLOW_BUILD)/4_cts.odb
+global-route: $(FLOW_BUILD)/5_1_grt.odb
+route:        $(FLOW_BUILD)/5_2_route.odb
+finish:       $(FLOW_BUILD)/6_final.odb
+gds:          $(FLOW_BUILD)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -86,11 +92,64 @@ $(FLOW_BUILD)/3_1_global.hash: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SCRIPTS)/glo
 $(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/3_1_global.hash
 	$(call openroad_stage,3_1_global,global_place.tcl)
 
-$(FLOW_BUILD)/3_place.hash: $(FLOW_BUILD)/3_1_global.odb $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FUNC_SDC) $(FLOW_COMMON) flow-force
+$(FLOW_BUILD)/3_place.hash: $(FLOW_BUILD)/3_1_global.odb $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FUNC_SDC) $(FLOW_COMMON) $(FLOW_SCRIPTS)/stage_constraints.tcl flow-force
 	$(content_stamp)
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.hash
 	$(call openroad_stage,3_place,detail_place.tcl)
+
+# ----------------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------------
+$(FLOW_BUILD)/4_cts.hash: $(FLOW_BUILD)/3_place.odb $(FLOW_SCRIPTS)/clock_tree.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
+	$(content_stamp)
+
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash
+	$(call openroad_stage,4_cts,clock_tree.tcl)
+
+$(FLOW_BUILD)/5_1_grt.hash: $(FLOW_BUILD)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
+	$(content_stamp)
+
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.hash
+	$(call openroad_stage,5_1_grt,global_route.tcl)
+
+$(FLOW_BUILD)/5_2_route.hash: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_COMMON) flow-force
+	$(content_stamp)
+
+$(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
+	$(call openroad_stage,5_2_route,detail_route.tcl)
+
+# ----------------------------------------------------------------------------
+# Fill, final database and GDS
+# ----------------------------------------------------------------------------
+$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_2_route.odb $(FLOW_SCRIPTS)/finish.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
+	$(content_stamp)
+
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash
+	$(call openroad_stage,6_final,finish.tcl)
+
+$(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/6_final.spef: $(FLOW_BUILD)/6_final.odb
+
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+CELL_LEFS    := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CELL_GDS     := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The layer map's LEF paths count from the DEF's folder, so the technology
+# file is written beside the DEF.
+$(FLOW_BUILD)/klayout.lyt: $(FLOW_BUILD)/6_final.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+	  --reference-dir $(FLOW_BUILD)
+
+# The SRAM abstract has no layout, so the merge may leave it empty.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=edec \
+	  -rd in_def=$(FLOW_BUILD)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(FLOW_BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/6_gds.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/6_gds.log; rm -f $@; exit 1; }
+	@! grep -q '^\[ERROR' $(FLOW_BUILD)/6_gds.log || { grep '^\[ERROR' $(FLOW_BUILD)/6_gds.log | head; rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Checks and estimates on the placed design

@@ -5,7 +5,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 open_stage $build_dir/2_floorplan.odb
-read_sdc $repository_root/constraints/edec_func.sdc
+read_flow_constraints
 set_dont_use [get_lib_cells $dont_use_cells]
 
 # A first pass without the pins lets the pins be placed again by the logic

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set flow_dir [file dirname [file normalize [info script]]]
 file mkdir $build_dir
 
-proc open_stage {file} {
+proc open_stage {file {corners SS}} {
   global tech_lef sram_lef sram_liberty design_name platform_dir clock_wire_layer
   global min_routing_layer max_routing_layer
 
@@ -21,10 +21,21 @@ proc open_stage {file} {
     read_db $file
   }
 
-  foreach liberty [cell_liberties SS] {
-    read_liberty $liberty
+  # Stages from the clock tree on repair setup at SS and hold at FF.
+  if {$corners eq "slow fast"} {
+    define_corners slow fast
+    foreach {corner process} {slow SS fast FF} {
+      foreach liberty [cell_liberties $process] {
+        read_liberty -corner $corner $liberty
+      }
+      read_liberty -corner $corner $sram_liberty
+    }
+  } else {
+    foreach liberty [cell_liberties SS] {
+      read_liberty $liberty
+    }
+    read_liberty $sram_liberty
   }
-  read_liberty $sram_liberty
 
   if {[file extension $file] eq ".v"} {
     read_verilog $file
@@ -42,6 +53,15 @@ proc open_stage {file} {
   # analysis, so they take the extraction rules' values.
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+}
+
+# The flow times scan_en as a live input at the core period, where the
+# functional constraints hold it at 0, so that its tree is buffered and the
+# shift paths get hold repair.
+proc read_flow_constraints {} {
+  global repository_root
+  read_sdc $repository_root/constraints/edec_func.sdc
+  unset_case_analysis [get_ports scan_en]
 }
 
 proc save_stage {name} {

@@ -52,6 +52,26 @@ proc port_net {name} {
   return $net
 }
 
+# A latch open while ahb_clk is low holds the last AHB flop's bit through the
+# high phase, so the first core flop cannot catch the next bit when the core
+# tree is later than the AHB tree in shift.
+set lockup_master DLLx1_ASAP7_75t_L
+
+proc lockup_latch {input_net neighbour chain} {
+  global lockup_master
+  set block [ord::get_db_block]
+  set latch [odb::dbInst_create $block [[ord::get_db] findMaster $lockup_master] scan_lockup_$chain]
+  lassign [$neighbour getLocation] x y
+  $latch setLocation $x $y
+  $latch setPlacementStatus PLACED
+  [$latch findITerm D] connect $input_net
+  [$latch findITerm CLK] connect [port_net ahb_clk]
+  set output_net [odb::dbNet_create $block scan_lockup_${chain}_q]
+  [$latch findITerm Q] connect $output_net
+  puts "scan: lockup latch [$latch getName] after [$neighbour getName]"
+  return $output_net
+}
+
 # ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
@@ -76,6 +96,9 @@ foreach chain [lsort -integer [dict keys $members]] {
   set previous [port_net "scan_in\\\[$chain\\\]"]
   set position 0
   foreach inst $ordered {
+    if {$position == [llength $ahb] && $position > 0 && [llength $core] > 0} {
+      set previous [lockup_latch $previous [lindex $ahb end] $chain]
+    }
     set input [$inst findITerm SI]
     if {[$input getNet] ne "NULL"} {
       $input disconnect
@@ -94,6 +117,10 @@ foreach chain [lsort -integer [dict keys $members]] {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net
+  } elseif {$tie_net ne "NULL" && [$tie_net getName] eq [$scan_out getName]} {
+    # A tie net shared with other outputs keeps the port's name, which the
+    # written netlist would then drive twice.
+    $tie_net rename scan_out_${chain}_tie
   }
   puts "scan: chain $chain stitched with $position flops"
 }

@@ -1,0 +1,214 @@
+# ============================================================================
+# clock_tree.tcl
+# Clock trees, SRAM clock lead and timing repair
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/stage_constraints.tcl
+source $flow_dir/reports.tcl
+open_stage $build_dir/3_place.odb "slow fast"
+read_stage_constraints
+set_dont_use [get_lib_cells $dont_use_cells]
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------------
+# The tree builder would give the banks a macro tree of their own, clocked
+# well before the registers. Their clock pins are taken off and hung on the
+# register tree afterwards, ahead of their stations by a set lead.
+foreach bank [sram_instances] {
+  [$bank findITerm clk] disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Clock tree synthesis
+# ----------------------------------------------------------------------------
+# Buffers take the first threshold voltage. Wire estimates are on M5. The
+# builder's dummy loads are left out, since with two corners it finds no
+# layout for them (CTS-0118).
+set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer      BUFx16f_ASAP7_75t_L
+set clock_cluster_size     30
+set clock_cluster_diameter 50
+clock_tree_synthesis \
+  -buf_list                     $clock_buffers \
+  -root_buf                     $clock_root_buffer \
+  -sink_clustering_enable \
+  -sink_clustering_size         $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter \
+  -dont_use_dummy_load \
+  -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------------
+# Each bank's clock pin is driven by its own buffer beside the pin, fed from
+# the station's branch of the tree at the lowest level that still leaves a
+# lead of sram_clock_lead at the fast corner. The lead gives the SRAM inputs
+# their 50 ps hold without delay cells (design review finding R14).
+proc rise_arrival {pin_name corner} {
+  sta::redirect_string_begin
+  report_arrival -scene $corner [get_pins $pin_name]
+  set text [sta::redirect_string_end]
+  if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "no rising clock arrival at $pin_name"
+  }
+  return $late
+}
+
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Registers that drive the bank's inputs through buffers and inverters
+proc station_registers {bank} {
+  set found {}
+  foreach iterm [$bank getITerms] {
+    if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set driver [driver_iterm $net]
+      if {$driver eq ""} break
+      set inst [$driver getInst]
+      if {[$inst findITerm CLK] ne "NULL"} {
+        lappend found $inst
+        break
+      }
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Clock nets from a register's leaf net up to the root
+proc clock_branch {register} {
+  set nets {}
+  set net [[$register findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength $nets] < 32} {
+    lappend nets $net
+    set driver [driver_iterm $net]
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    set next "NULL"
+    foreach input {A CLK} {
+      set iterm [$inst findITerm $input]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        set next [$iterm getNet]
+        break
+      }
+    }
+    set net $next
+  }
+  return $nets
+}
+
+proc mean_register_arrival {registers corner} {
+  set total 0.0
+  foreach register $registers {
+    set total [expr {$total + [rise_arrival "[$register getName]/CLK" $corner]}]
+  }
+  return [expr {$total / [llength $registers]}]
+}
+
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+set sram_clock_lead   55.0
+set sram_start_level  4
+set lead_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+
+set banks [dict create]
+foreach bank [sram_instances] {
+  set registers [station_registers $bank]
+  if {[llength $registers] == 0} {
+    error "no station registers found for [$bank getName]"
+  }
+  set name [$bank getName]
+  set pin_box [[$bank findITerm clk] getBBox]
+  set buffer [odb::dbInst_create $block $lead_buffer_master ${name}_clock_lead]
+  $buffer setLocation [expr {[$pin_box xMin] - [ord::microns_to_dbu 2.0]}] [$pin_box yMin]
+  $buffer setPlacementStatus PLACED
+  set lead_net [odb::dbNet_create $block ${name}_clock_lead]
+  $lead_net setSigType CLOCK
+  [$buffer findITerm Y] connect $lead_net
+  [$bank findITerm clk] connect $lead_net
+  dict set banks $name [dict create registers $registers buffer $buffer \
+    branch [clock_branch [lindex $registers 0]] level $sram_start_level lead 0.0 done 0]
+}
+
+# All banks climb together, one level a round, so that each round needs one
+# parasitic estimate.
+for {set round 0} {$round < 12} {incr round} {
+  set pending 0
+  dict for {name bank} $banks {
+    if {[dict get $bank done]} continue
+    set level  [expr {min([dict get $bank level], [llength [dict get $bank branch]] - 1)}]
+    set input  [[dict get $bank buffer] findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect [lindex [dict get $bank branch] $level]
+    dict set banks $name level $level
+    incr pending
+  }
+  if {$pending == 0} break
+  estimate_parasitics -placement
+  dict for {name bank} $banks {
+    if {[dict get $bank done]} continue
+    set station [mean_register_arrival [dict get $bank registers] fast]
+    set lead    [expr {$station - [rise_arrival "$name/clk" fast]}]
+    dict set banks $name lead $lead
+    if {$lead >= $sram_clock_lead || [dict get $bank level] >= [llength [dict get $bank branch]] - 1} {
+      dict set banks $name done 1
+    } else {
+      dict set banks $name level [expr {[dict get $bank level] + 1}]
+    }
+  }
+}
+
+set lead_report [open $build_dir/4_sram_clock_lead.rpt w]
+puts $lead_report [format "%-40s %6s %9s %9s" bank level lead_fast lead_slow]
+dict for {name bank} $banks {
+  set registers [dict get $bank registers]
+  set lead_slow [expr {[mean_register_arrival $registers slow] - [rise_arrival "$name/clk" slow]}]
+  puts $lead_report [format "%-40s %6d %9.1f %9.1f" $name [dict get $bank level] [dict get $bank lead] $lead_slow]
+  puts [format "clock lead: %s level %d lead %.1f ps fast, %.1f ps slow" $name [dict get $bank level] [dict get $bank lead] $lead_slow]
+}
+close $lead_report
+
+# ----------------------------------------------------------------------------
+# Timing repair with the built tree
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean clock arrival once the tree exists, so the
+# constraints are read again.
+set setup_margin 10
+set hold_margin  15
+set ::clock_tree_built 1
+read_stage_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin -setup_margin $setup_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+save_stage 4_cts
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+report_stage 4_cts

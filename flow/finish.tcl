@@ -1,0 +1,50 @@
+# ============================================================================
+# finish.tcl
+# Fill, final database, netlist and parasitics of edec
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/stage_constraints.tcl
+source $flow_dir/reports.tcl
+open_stage $build_dir/5_2_route.odb "slow fast"
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Decap cells go in before fill. Both are placed after routing in the
+# cells' own free sites and take no routing.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+                  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+save_stage 6_final
+
+# ----------------------------------------------------------------------------
+# Netlist, DEF and parasitics
+# ----------------------------------------------------------------------------
+set physical_only {}
+foreach master [[ord::get_db] getLibs] {
+  foreach cell [$master getMasters] {
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} [$cell getName]]} {
+      lappend physical_only [$cell getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $build_dir/6_final.v
+write_def $build_dir/6_final.def
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_stage_constraints
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+report_stage 6_final
