@@ -1039,3 +1039,37 @@ and ``scan_en`` opens every clock gate and selects the scan path. The eight
 chains run from ``scan_in[i]`` to ``scan_out[i]`` and are balanced to within
 one flop. They are stitched by the flow, so in the RTL ``scan_in`` is unused
 and ``scan_out`` is tied low.
+
+Every scan flop has only an inverting output, so each chain inverts its data
+once per flop. Chain 0 holds the ``ahb_clk`` flops first and the ``core_clk``
+flops after them, with a lockup latch clocked by ``ahb_clk`` between the two
+groups, so both trees may arrive in either order during shift.
+
+
+12 Integration
+==============
+
+The block is delivered as one flat hard macro with its supply pins on M9. The
+chip top is expected to supply the following, which the block's sign-off
+assumes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Assumption
+   * - Supply bumps
+     - A bump of each rail every 50 um in both directions over the core, the
+       two rails offset by 25 um in x, each landing on the nearest M9 strap of
+       its rail. The static drop analysis feeds the grid at these points only
+       (``signoff/edec_power.toml``, written by ``scripts/power_sources.tcl``).
+   * - M7 tracks
+     - Eight of every 24 M7 tracks across the whole block belong to the top.
+       The block keeps no metal on them.
+   * - Port timing
+     - Port budgets count from the mean clock arrival at the block's port
+       registers, as given in the specification, section 9.3.
+   * - Clocks
+     - ``core_clk`` and ``ahb_clk`` enter at the centre of the south edge and
+       are asynchronous to each other in functional mode.

@@ -40,15 +40,53 @@ clock_tree_synthesis \
   -dont_use_dummy_load \
   -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Clock pins left open
+# ----------------------------------------------------------------------------
+# On this design the builder leaves one clock gate of the save/restore
+# queue with its clock pin unconnected. Such a gate is joined to the clock
+# net of the nearest connected gate, which sits at the same tree level. Any
+# other open clock pin stops the flow.
+set connected_gates {}
+set open_gates      {}
+set open_registers  {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$inst isBlock]} continue
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[$clock_pin getNet] eq "NULL"} {
+      lappend open_gates $inst
+    } else {
+      lappend connected_gates $inst
+    }
+  } elseif {[$clock_pin getNet] eq "NULL"} {
+    lappend open_registers [$inst getName]
+  }
+}
+if {[llength $open_registers] > 0} {
+  error "clock pins left open by the tree builder: [lrange $open_registers 0 9]"
+}
+foreach gate $open_gates {
+  lassign [$gate getLocation] x y
+  set nearest ""
+  foreach other $connected_gates {
+    lassign [$other getLocation] ox oy
+    set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $other
+      set best    $distance
+    }
+  }
+  set net [[$nearest findITerm CLK] getNet]
+  [$gate findITerm CLK] connect $net
+  puts "clock tree: [$gate getName] had an open clock pin, joined to [$net getName]"
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# SRAM clock lead
+# Tree queries
 # ----------------------------------------------------------------------------
-# Each bank's clock pin is driven by its own buffer beside the pin, fed from
-# the station's branch of the tree at the lowest level that still leaves a
-# lead of sram_clock_lead at the fast corner. The lead gives the SRAM inputs
-# their 50 ps hold without delay cells (design review finding R14).
 proc rise_arrival {pin_name corner} {
   sta::redirect_string_begin
   report_arrival -scene $corner [get_pins $pin_name]
@@ -66,10 +104,6 @@ proc driver_iterm {net} {
     }
   }
   return ""
-}
-
-proc pin_name {iterm} {
-  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
 # Registers that drive the bank's inputs through buffers and inverters
@@ -124,6 +158,70 @@ proc mean_register_arrival {registers corner} {
   return [expr {$total / [llength $registers]}]
 }
 
+# ----------------------------------------------------------------------------
+# Gated and free branches
+# ----------------------------------------------------------------------------
+# The builder gives the clock gates a tree of their own, which reaches the
+# gated registers about 200 ps before the free ones. Buffers are added ahead
+# of that tree's root until the mean arrivals of the two kinds match within
+# half a buffer at the slow corner.
+proc gated_register {register} {
+  foreach net [clock_branch $register] {
+    set driver [driver_iterm $net]
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set gated_sample {}
+set free_sample  {}
+set sample_step  [expr {max(1, [llength [$block getInsts]] / 4000)}]
+set index 0
+foreach inst [$block getInsts] {
+  if {[incr index] % $sample_step != 0} continue
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  if {[odb::dbStringProperty_find $inst scan_clock] eq "NULL"} continue
+  if {[[odb::dbStringProperty_find $inst scan_clock] getValue] ne "core_clk"} continue
+  if {[gated_register $inst]} {
+    lappend gated_sample $inst
+  } else {
+    lappend free_sample $inst
+  }
+}
+
+set gate_tree_root  [$block findInst clkbuf_0_core_clk]
+if {$gate_tree_root eq "NULL"} {
+  error "no root buffer clkbuf_0_core_clk of the clock gate tree"
+}
+set balance_buffer  BUFx8_ASAP7_75t_L
+set balance_count   0
+for {set round 0} {$round < 12} {incr round} {
+  estimate_parasitics -placement
+  set gated [mean_register_arrival $gated_sample slow]
+  set free  [mean_register_arrival $free_sample slow]
+  puts [format "clock balance: %d buffers, gated %.1f ps, free %.1f ps over %d and %d registers" \
+    $balance_count $gated $free [llength $gated_sample] [llength $free_sample]]
+  if {$round == 0} {
+    set step 40.0
+  } elseif {$balance_count > 0} {
+    set step [expr {max(10.0, ($gated - $previous_gated))}]
+  }
+  if {$free - $gated < $step / 2} break
+  set previous_gated $gated
+  incr balance_count
+  insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins clkbuf_0_core_clk/A] \
+    -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock lead
+# ----------------------------------------------------------------------------
+# Each bank's clock pin is driven by its own buffer beside the pin, fed from
+# the station's branch of the tree at the lowest level that still leaves a
+# lead of sram_clock_lead at the fast corner. The lead gives the SRAM inputs
+# their 50 ps hold without delay cells (design review finding R14).
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 set sram_clock_lead   55.0
 set sram_start_level  4
@@ -187,6 +285,8 @@ dict for {name bank} $banks {
   puts [format "clock lead: %s level %d lead %.1f ps fast, %.1f ps slow" $name [dict get $bank level] [dict get $bank lead] $lead_slow]
 }
 close $lead_report
+
+source $flow_dir/scan_reorder.tcl
 
 # ----------------------------------------------------------------------------
 # Timing repair with the built tree

@@ -7,6 +7,17 @@ source [file join [file dirname [info script]] open.tcl]
 open_stage $build_dir/5_1_grt.odb
 
 # ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Decap and filler cells go in before routing, so that the router sees
+# their shapes and no wire has to make room for them afterwards.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
+                  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
+                  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 if {![grt::have_routes]} {

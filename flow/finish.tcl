@@ -1,6 +1,6 @@
 # ============================================================================
 # finish.tcl
-# Fill, final database, netlist and parasitics of edec
+# Final database, netlist and parasitics of edec
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
@@ -10,15 +10,9 @@ open_stage $build_dir/5_2_route.odb "slow fast"
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Fill
+# Final database
 # ----------------------------------------------------------------------------
-# Decap cells go in before fill. Both are placed after routing in the
-# cells' own free sites and take no routing.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-                  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
-check_placement -verbose
 save_stage 6_final
 
 # ----------------------------------------------------------------------------

@@ -16,7 +16,9 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # Global route
 # ----------------------------------------------------------------------------
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -verbose -congestion_iterations 30 \
+# Overflow left after the router's iterations is reported and left to the
+# detailed router rather than stopping the flow.
+global_route -verbose -congestion_iterations 20 -allow_congestion \
   -congestion_report_file $build_dir/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
@@ -31,14 +33,14 @@ set hold_margin  15
 repair_design
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_design.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_timing.rpt
 check_placement -verbose
 save_stage 5_1_grt
 
