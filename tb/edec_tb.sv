@@ -1846,10 +1846,142 @@ module edec_tb;
     ahb_must_write(ADDRESS_COUNTER_CONTROL, 32'h0, "COUNTER_CONTROL");
   endtask
 
+  // ==========================================================================
+  // Clears against events in the same cycle
+  // ==========================================================================
+  // Last edge at which each result port made no transfer
+  longint result_idle_edge [2] = '{0, 0};
+
+  always @(posedge core_clk)
+    for (int l = 0; l < 2; l++)
+      if (!(sym_valid[l] && sym_ready[l]))
+        result_idle_edge[l] = core_cycle + 1;
+
+  // Literal streams on all four threads keep both result ports busy in every
+  // cycle, so SYMBOLS0 and SYMBOLS1 count an event in whatever core cycle the
+  // clear lands in, as CYCLES does. The clear also freezes, so each counter
+  // must read 0 with the event of the clear cycle left uncounted.
+  task automatic counter_clear_against_results();
+    bit [31:0] values [14];
+    longint    start;
+    longint    start_edge;
+    longint    end_edge;
+    for (int t = 0; t < NUM_THREADS; t++) begin
+      streams[t].switch_context(FLAG_RESTART, null);
+      for (int i = 0; i < 1200; i++)
+        streams[t].literal(streams[t].random.below(2));
+      streams[t].switch_context(3'b000, null);
+      streams[t].finish();
+    end
+    traffic_enable = 1'b1;
+
+    start = core_cycle;
+    while (!(core_cycle - result_idle_edge[0] > 64 && core_cycle - result_idle_edge[1] > 64)
+           && core_cycle - start < 5000)
+      @(negedge core_clk);
+    start_edge = core_cycle;
+    ahb_must_write(ADDRESS_COUNTER_CONTROL, 32'h3, "COUNTER_CONTROL");
+    end_edge = core_cycle;
+    if (result_idle_edge[0] > start_edge - 32 || result_idle_edge[1] > start_edge - 32
+        || result_idle_edge[0] > end_edge - 4 || result_idle_edge[1] > end_edge - 4)
+      fail($sformatf("a result port idled between edges %0d and %0d (lane 0 at %0d, lane 1 at %0d), so the counter clear met no symbol event",
+                     start_edge - 32, end_edge - 4, result_idle_edge[0], result_idle_edge[1]));
+    $display("counter clear and freeze between edges %0d and %0d with both result ports busy in every cycle",
+             start_edge, end_edge);
+    read_counters(values);
+    for (int k = 0; k < 14; k++)
+      if (values[k] != 0)
+        fail($sformatf("counter at %03h reads %0d after a clear that met an event in its cycle",
+                       ADDRESS_CYCLES + 4 * k, values[k]));
+    ahb_must_write(ADDRESS_COUNTER_CONTROL, 32'h0, "COUNTER_CONTROL");
+    wait_all_done(100000);
+    check_streams_empty();
+  endtask
+
+  // A write of one to an ERROR bit meets an error event of that bit in one
+  // core cycle in one of these trials. The ports show neither the cycle in
+  // which the core takes the write nor the cycle in which the event reaches
+  // the register, so that trial cannot be picked out. The sweep checks what
+  // holds wherever it lies: the outcome changes once, from cleared to kept,
+  // as the error moves later, and an error presented after the write has
+  // completed is never lost.
+  localparam int SWEEP_TRIALS = 49;
+
+  task automatic error_clear_sweep();
+    bit        kept [SWEEP_TRIALS];
+    longint    lead [SWEEP_TRIALS];
+    longint    start_edge;
+    longint    end_edge;
+    longint    start;
+    bit [31:0] data;
+    int        status;
+    int        cleared_latest;
+    int        kept_earliest;
+    ahb_must_write(ADDRESS_ERROR, 32'hFFFF, "ERROR");
+    ahb_expect(ADDRESS_ERROR, 32'h0, "ERROR before the clear sweep");
+    traffic_enable = 1'b1;
+    for (int k = 0; k < SWEEP_TRIALS; k++) begin
+      // Each trial starts at one phase of the two clocks
+      do
+        @(negedge core_clk);
+      while (core_cycle % 8 != 0);
+      fork
+        begin
+          repeat (k) @(negedge core_clk);
+          #(period_ns / 4.0);
+          streams[0].error(symbol_word(MODE_ADAPTIVE, 0, 1, 0, 3), ERROR_SIZE);
+        end
+        begin
+          repeat (24) @(negedge core_clk);
+          start_edge = core_cycle;
+          ahb_write(ADDRESS_ERROR, 32'h1, status);
+          end_edge = core_cycle;
+          if (status != AHB_OKAY)
+            fail("AHB write of ERROR answered ERROR during the clear sweep");
+        end
+      join
+      start = core_cycle;
+      while (!(streams[0].commands.size() == 0 && in_flight[0].size() == 0) && core_cycle - start < 2000)
+        @(negedge core_clk);
+      repeat (40) @(negedge core_clk);
+      lead[k] = last_result_edge - start_edge;
+      ahb_value(ADDRESS_ERROR, data);
+      kept[k] = data[0];
+      if (data[31:1] != 0)
+        fail($sformatf("ERROR reads %08h in clear sweep trial %0d, where only bit 0 can be set", data, k));
+      if (!data[0] && last_result_edge > end_edge)
+        fail($sformatf("error presented at edge %0d was lost to an ERROR clear that completed at edge %0d",
+                       last_result_edge, end_edge));
+      if (data[0]) begin
+        ahb_must_write(ADDRESS_ERROR, 32'h1, "ERROR");
+        ahb_expect(ADDRESS_ERROR, 32'h0, "ERROR after the clear sweep trial");
+      end
+    end
+
+    cleared_latest = -1000;
+    kept_earliest  = 1000;
+    for (int k = 0; k < SWEEP_TRIALS; k++) begin
+      if (!kept[k] && lead[k] > cleared_latest)
+        cleared_latest = int'(lead[k]);
+      if (kept[k] && lead[k] < kept_earliest)
+        kept_earliest = int'(lead[k]);
+    end
+    $display("ERROR clear sweep: errors presented up to %0d cycles after the write began were cleared, from %0d on kept",
+             cleared_latest, kept_earliest);
+    if (cleared_latest == -1000 || kept_earliest == 1000)
+      fail("the ERROR clear sweep did not cross the cycle of the clear");
+    else if (cleared_latest >= kept_earliest)
+      fail($sformatf("ERROR clear sweep: an error %0d cycles after the write began was cleared, one at %0d kept",
+                     cleared_latest, kept_earliest));
+  endtask
+
   task automatic run_errors();
     bit [31:0] expected_errors;
     bit [31:0] data;
     bit [31:0] first;
+    bit [31:0] later;
+    bit [31:0] values [14];
+    int        switching;
     int        status;
     int        row;
     int        symbols_before [2];
@@ -1943,6 +2075,7 @@ module edec_tb;
     ahb_expect(ADDRESS_ERROR, 32'h1111, "ERROR after one size fault on each thread");
     ahb_must_write(ADDRESS_ERROR, 32'h1111, "ERROR");
     counter_freeze_and_clear(mix);
+    counter_clear_against_results();
 
     // A switch held by the fabric shows in THREAD_STATE and the engine wait
     restore_gap_percent = 100;
@@ -1959,6 +2092,27 @@ module edec_tb;
     ahb_value(ADDRESS_ENGINE_WAIT, first);
     if (first == 0)
       fail("ENGINE_WAIT reads 0 with a switch waiting behind a held restore");
+
+    // The held switches give SWITCH_CYCLES and ENGINE_WAIT an event in every
+    // cycle, so a clear with freeze meets one whenever it lands
+    ahb_must_write(ADDRESS_COUNTER_CONTROL, 32'h3, "COUNTER_CONTROL");
+    read_counters(values);
+    ahb_value(ADDRESS_THREAD_STATE, later);
+    switching = 0;
+    for (int t = 0; t < NUM_THREADS; t++)
+      if (data[2*t +: 2] == 2'd2 && later[2*t +: 2] == 2'd2)
+        switching++;
+    if (switching == 0)
+      fail($sformatf("no thread switched across the counter clear (THREAD_STATE %08h, then %08h)", data, later));
+    for (int k = 0; k < 14; k++)
+      if (values[k] != 0)
+        fail($sformatf("counter at %03h reads %0d after a clear that met an event in its cycle",
+                       ADDRESS_CYCLES + 4 * k, values[k]));
+    ahb_must_write(ADDRESS_COUNTER_CONTROL, 32'h0, "COUNTER_CONTROL");
+    repeat (20) @(negedge core_clk);
+    ahb_value(ADDRESS_ENGINE_WAIT, first);
+    if (first == 0)
+      fail("ENGINE_WAIT reads 0 after the counter clear with a switch still waiting");
     restore_gap_percent = 0;
     wait_all_done(100000);
     check_streams_empty();
@@ -1987,6 +2141,7 @@ module edec_tb;
     ahb_expect(ADDRESS_COUNTER_CONTROL, 32'h0, "COUNTER_CONTROL after a refused write");
     ahb_expect(12'h00A, 32'h1234_5678, "SCRATCH at a byte offset");
     ahb_expect(ADDRESS_ERROR, 32'h0, "ERROR after AHB faults");
+    error_clear_sweep();
   endtask
 
   // ==========================================================================
