@@ -15,6 +15,8 @@ all: place
 
 include flow/flow.mk
 include tests/four_state/four_state.mk
+include scripts/checks.mk
+include tests/gate_sim/gate_sim.mk
 
 # ----------------------------------------------------------------------------
 # Reference model

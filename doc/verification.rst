@@ -99,32 +99,51 @@ total stays within the limits above.
 =================
 
 The project's own scripts cover the targets that the ``signoff`` command does
-not measure. They are given in the following table.
+not measure. Each prints one verdict line, exits non-zero on a failure, and
+fails when its input, tool or report is missing. They are given in the
+following table with the bad input on which each was seen to fail.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 72
+   :widths: 22 50 28
 
-   * - Script
+   * - Script (make target)
      - Checks
-   * - floorplan check
-     - The placed design and the flow's settings hold the floorplan and scan
-       targets: utilization, keep-outs, pin sides, macro orientation, scan
-       chains, routing layers and the M7 reservation. It runs in CI and is
-       shown to fail once on a bad input.
-   * - four-state simulation
+     - Seen to fail on
+   * - ``scripts/check_floorplan.tcl`` (``check-floorplan``)
+     - Utilization, keep-outs, pin sides, macro orientation, scan chains,
+       routing layers and the M7 reservation of the placed or routed design.
+     - a pin on the wrong edge, a missing database
+   * - ``scripts/check_layout.tcl`` (``check-layout``)
+     - The routed layout against its outline, pin sides, signal layers M2 to
+       M7, the reserved M7 tracks, an SLVT share of at most 25% and the
+       starting utilization of 48%.
+     - planted wires on M1, M8 and a reserved track, a tightened SLVT limit,
+       an unrouted database
+   * - ``scripts/check_clock_tree.tcl`` (``check-clock-tree``)
+     - Core clock insertion delay of at most 400 ps and flop-to-flop skew of
+       at most 50 ps at the slow corner, and an SRAM clock lead of at least
+       50 ps at the fast corner for every bank.
+     - the placed database without a tree, a tightened lead limit
+   * - ``scripts/four_state.sh`` (``four-state``)
      - A short Icarus simulation in which no control output is unknown after
-       reset.
-   * - scan shift simulation
-     - A pattern shifted through every one of the eight chains in scan shift
-       mode comes out unchanged after the chain's length.
-   * - latency from the gate-level simulation
-     - The latency run on the post-route netlist gives the same read latency,
-       bank by bank, as on the RTL.
-   * - clock tree targets
-     - Core clock skew over flop-to-flop paths, insertion delay at the slow
-       corner and the SRAM clock lead at the fast corner, against the
-       specification, section 9.4.
+       reset (design review finding R7).
+     - a control register moved behind a closed clock gate
+   * - ``scripts/scan_shift.sh`` (``scan-shift``)
+     - The eight chains traced in the netlist, balanced to within one flop
+       and holding every scan flop once, and two patterns shifted through
+       all of them in shift mode.
+     - two swapped chain links, a cut chain, a clock gate's test enable tied
+       low (``scan-shift-negative``)
+   * - ``scripts/read_latency.sh`` (``read-latency``)
+     - The latency run on the RTL and on the routed netlist, whose read
+       latencies must agree bank by bank at 5 cycles.
+     - a missing netlist, a station register with its clock pin tied low
+
+The shift simulation runs in Verilator with two-state models, so it finds
+broken or misordered chains but not unknowns, and shift timing is left to
+static timing. The latency check sees a fault elsewhere in the netlist as a
+failing bench, not as a different latency.
 
 
 3 Sign-off

@@ -20,6 +20,8 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
+# The router stops after 30 passes. On a design that still has markers then
+# the later passes seldom converge, and the database is saved for repair.
 if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global route"
 }
@@ -27,7 +29,7 @@ detailed_route \
   -output_drc            $build_dir/5_2_route_drc.rpt \
   -bottom_routing_layer  $min_routing_layer \
   -top_routing_layer     $max_routing_layer \
-  -droute_end_iter       64 \
+  -droute_end_iter       30 \
   -or_seed               1 \
   -verbose               1
 save_stage 5_2_route

@@ -12,6 +12,17 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------------
+# A Verilog module keeps cells and wires in one name space, and the SRAM
+# clock lead buffers share their names with their output nets, so such nets
+# take a suffix.
+set renamed 0
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "finish: $renamed nets renamed apart from instances"
 global_connect
 save_stage 6_final
 

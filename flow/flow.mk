@@ -21,7 +21,7 @@ FLOW_COMMON         := $(FLOW_SCRIPTS)/settings.tcl $(FLOW_SCRIPTS)/open.tcl
 FUNC_SDC            := $(FLOW_ROOT)/constraints/edec_func.sdc
 STAGE_COMMON        := $(FLOW_COMMON) $(FLOW_SCRIPTS)/stage_constraints.tcl $(FLOW_SCRIPTS)/reports.tcl
 
-.PHONY: synth floorplan place clock-tree global-route route finish gds check-floorplan congestion layout-image flow-force
+.PHONY: synth floorplan place clock-tree global-route route finish gds check-floorplan congestion layout-image routed-image flow-force
 
 synth:        $(FLOW_BUILD)/1_synth.v
 floorplan:    $(FLOW_BUILD)/2_floorplan.odb
@@ -163,3 +163,6 @@ congestion: $(FLOW_BUILD)/3_place.odb
 layout-image: $(FLOW_BUILD)/3_place.odb
 	$(OPENROAD) -no_splash -exit $(FLOW_SCRIPTS)/layout_image.tcl > $(FLOW_BUILD)/layout_image.log 2>&1
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/layout_image.py $(FLOW_BUILD)/3_place_boxes.txt $(FLOW_BUILD)/../edec_placed.png
+
+routed-image: $(FLOW_BUILD)/6_final.gds
+	$(PYTHON_EXE) $(FLOW_SCRIPTS)/routed_image.py $(FLOW_BUILD)/6_final.gds $(FLOW_ROOT)/doc/edec_routed.png

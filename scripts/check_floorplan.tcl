@@ -288,13 +288,16 @@ if {$planned eq "NULL" || [$planned getValue] != [llength $scan_flops]} {
   lappend chain_faults "plan does not hold all [llength $scan_flops] scan flops"
 }
 
-# The nets that a net reaches through repair buffers
+# The nets that a net reaches through repair buffers and a lockup latch
 proc buffered_nets {net} {
   set found [list $net]
   for {set i 0} {$i < [llength $found]} {incr i} {
     foreach iterm [[lindex $found $i] getITerms] {
       set cell [$iterm getInst]
-      if {![$iterm isInputSignal] || ![string match BUF* [[$cell getMaster] getName]]} continue
+      set master [[$cell getMaster] getName]
+      set through [expr {[string match BUF* $master] ||
+                         ([string match DLL* $master] && [[$iterm getMTerm] getName] eq "D")}]
+      if {![$iterm isInputSignal] || !$through} continue
       foreach pin [$cell getITerms] {
         if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [$pin getNet] ni $found} {
           lappend found [$pin getNet]
@@ -374,13 +377,26 @@ if {![regexp {top_layer\s*=\s*"(\w+)"} $limits -> top_layer] ||
 if {$max_routing_layer ne $top_layer} {
   lappend routing_faults "flow routes up to $max_routing_layer, limit $top_layer"
 }
+# A routed wire is read opcode by opcode, since every path and via of it
+# names its layer. A placed design has no wires.
 set top_routing [[$tech findLayer $top_layer] getRoutingLevel]
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_routing} {
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+      set layer [$decoder getLayer]
+    } else {
+      continue
+    }
+    if {[$layer getRoutingLevel] > $top_routing} {
       lappend routing_faults "[$net getName] above $top_layer"
       break
     }

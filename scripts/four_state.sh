@@ -1,7 +1,7 @@
 #!/bin/bash
 # ============================================================================
 # four_state.sh
-# Icarus four-state reset check on the synthesized netlist
+# Icarus four-state reset check on a gate netlist
 # ============================================================================
 
 set -o pipefail
@@ -66,7 +66,12 @@ iverilog -g2012 -s edec_four_state_tb -o "$OUT/sim.vvp" \
 # ----------------------------------------------------------------------------
 timeout "$SIM_SECONDS" vvp -n "$OUT/sim.vvp" > "$OUT/sim.log" 2>&1
 status=$?
-grep '^FOUR_STATE' "$OUT/sim.log"
+grep '^FOUR_STATE' "$OUT/sim.log" | grep -v '^FOUR_STATE \(PASS\|FAIL\)$'
 [ $status -eq 124 ] && fail "timeout after $SIM_SECONDS s"
 [ $status -eq 0 ]   || fail "simulator exit $status"
-tail -n 3 "$OUT/sim.log" | grep -q '^FOUR_STATE PASS$' || exit 1
+known=$(grep -c '^FOUR_STATE .* known '    "$OUT/sim.log")
+unknown=$(grep -c '^FOUR_STATE .* UNKNOWN '  "$OUT/sim.log")
+not_low=$(grep -c '^FOUR_STATE .* NOT LOW '  "$OUT/sim.log")
+tail -n 3 "$OUT/sim.log" | grep -q '^FOUR_STATE PASS$' \
+  || fail "$unknown control outputs unknown, $not_low scan controls not low, $(basename "$NETLIST")"
+echo "FOUR_STATE PASS $known control outputs known, $(basename "$NETLIST")"

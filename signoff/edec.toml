@@ -45,6 +45,13 @@ names  = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
 reason = "registers are word-aligned words, and NONSEQ and SEQ transfers are handled alike"
 
 [[allow]]
+what   = "constant_output"
+names  = ["sym0_data[4]", "sym0_data[5]", "sym0_data[6]", "sym0_data[7]", "sym0_data[8]", "sym0_data[9]",
+          "sym0_data[10]", "sym0_data[11]", "sym1_data[4]", "sym1_data[5]", "sym1_data[6]", "sym1_data[7]",
+          "sym1_data[8]", "sym1_data[9]", "sym1_data[10]", "sym1_data[11]", "sym0_data[13]"]
+reason = "bits 11:4 of the result word are zero, and bit 13 is the high bit of the global thread, zero for lane 0 (interface specification, section 3.1)"
+
+[[allow]]
 what   = "latch"
 names  = ["scan_lockup_0"]
 reason = "lockup latch of scan chain 0 between the last ahb_clk flop and the first core_clk flop"

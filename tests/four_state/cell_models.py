@@ -16,23 +16,97 @@ NO_SIGNAL = "1'b0"
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
+# Yosys writes one indented cell per statement with its pins on later lines,
+# and OpenROAD starts the pins on the cell's own line. Both are read statement
+# by statement, and a statement of any other kind stops the run.
+IDENTIFIER  = r"(?:\\\S+(?=\s|$)|[A-Za-z_][A-Za-z0-9_$]*)"
+STATEMENT   = re.compile(r"(?:\\\S+\s|[^;\\])+;")
+DECLARATION = re.compile(r"(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?(" + IDENTIFIER + r"(?:\s*,\s*" + IDENTIFIER + r")*)\s*;$", re.S)
+INSTANCE    = re.compile(r"(" + IDENTIFIER + r")\s+(" + IDENTIFIER + r")\s*\(.*\)\s*;$", re.S)
+KEYWORDS    = {"module", "endmodule", "input", "output", "inout", "wire", "assign", "reg", "supply0", "supply1"}
+
+
+def without_comments(netlist_text):
+    return re.sub(r"/\*.*?\*/|//[^\n]*", " ", netlist_text, flags=re.S)
+
+
+def module_statements(netlist_text, top=None):
+    modules = {}
+    for chunk in re.split(r"\bendmodule\b", without_comments(netlist_text)):
+        statements = [match.group(0).strip() for match in STATEMENT.finditer(chunk)]
+        rest = STATEMENT.sub("", chunk).strip()
+        if rest:
+            raise ValueError("unparsed netlist text: " + rest[:80])
+        if not statements:
+            continue
+        header = re.match(r"module\s+(" + IDENTIFIER + r")", statements[0])
+        if not header:
+            raise ValueError("unparsed netlist statement: " + statements[0][:80])
+        modules[header.group(1)] = statements[1:]
+    if top is None:
+        return modules
+    if top not in modules:
+        raise ValueError(f"no module {top} in the netlist")
+    return modules[top]
+
+
+def netlist_instances(netlist_text):
+    instances = []
+    for statements in module_statements(netlist_text).values():
+        for statement in statements:
+            keyword = re.match(r"\S+", statement).group(0)
+            if keyword in KEYWORDS:
+                if keyword in ("input", "output", "inout", "wire") and not DECLARATION.match(statement):
+                    raise ValueError("unparsed declaration: " + statement[:80])
+                continue
+            match = INSTANCE.match(statement)
+            if not match:
+                raise ValueError("unparsed netlist statement: " + statement[:80])
+            instances.append((match.group(1), match.group(2)))
+    return instances
+
+
 def netlist_cells(netlist_text):
-    cells = set()
-    for match in re.finditer(r"^  ([A-Za-z][A-Za-z0-9_]*) +\S+ +\($", netlist_text, re.M):
-        cells.add(match.group(1))
-    return cells
+    return {cell for cell, _ in netlist_instances(netlist_text)}
 
 
+# Each port maps to its direction, its highest bit (-1 for a scalar) and
+# whether its bits are escaped scalar ports (True) or one vector port (False).
 def netlist_ports(netlist_text, top):
-    header = re.search(r"^module " + top + r"\b.*?;", netlist_text, re.M | re.S)
-    body = netlist_text[header.end():]
     ports = {}
-    for match in re.finditer(r"^\s+(input|output) +(\\?)([A-Za-z0-9_]+)(\[(\d+)\])? ?;", body, re.M):
-        direction, _, name, _, bit = match.groups()
-        if name in ports:
-            ports[name][1] = max(ports[name][1], int(bit))
-        else:
-            ports[name] = [direction, int(bit) if bit else -1]
+    bits = {}
+    for statement in module_statements(netlist_text, top):
+        match = DECLARATION.match(statement)
+        if not match or match.group(1) == "wire":
+            continue
+        direction, high, low, names = match.groups()
+        if direction == "inout":
+            raise ValueError("inout port in " + statement[:80])
+        for name in re.findall(IDENTIFIER, names):
+            bit = re.fullmatch(r"\\([A-Za-z_][A-Za-z0-9_]*)\[(\d+)\]", name)
+            if bit:
+                name, index = bit.group(1), int(bit.group(2))
+                bits.setdefault(name, set())
+                if index in bits[name] or (name in ports and not ports[name][2]):
+                    raise ValueError(f"port {name} declared twice")
+                bits[name].add(index)
+                if name in ports:
+                    ports[name][1] = max(ports[name][1], index)
+                else:
+                    ports[name] = [direction, index, True]
+                continue
+            name = name.lstrip("\\")
+            if name in ports:
+                raise ValueError(f"port {name} declared twice")
+            if high is None:
+                ports[name] = [direction, -1, False]
+            elif int(low) == 0 and int(high) >= 0:
+                ports[name] = [direction, int(high), False]
+            else:
+                raise ValueError("port range other than [N:0] in " + statement[:80])
+    for name, indices in bits.items():
+        if len(indices) != ports[name][1] + 1:
+            raise ValueError(f"port {name} misses bits below {ports[name][1]}")
     return ports
 
 
@@ -199,6 +273,32 @@ def flop_model(ff_names, ff, census):
     return lines
 
 
+def latch_model(latch_names, latch):
+    if attribute(latch, "clear") or attribute(latch, "preset"):
+        raise ValueError("latch clear and preset are not modelled")
+    state, state_inverse = [name.strip() for name in latch_names.split(",")]
+    return [
+        f"  reg  {state}, {state_inverse};",
+        f"  wire enable  = {verilog_expression(attribute(latch, 'enable'))};",
+        f"  wire data_in = {verilog_expression(attribute(latch, 'data_in'))};",
+        "  reg  value;",
+        "",
+        "  function merge(input a, input b);",
+        "    merge = (a === b) ? a : 1'bx;",
+        "  endfunction",
+        "",
+        "  always @(enable or data_in) begin",
+        f"    value = {state};",
+        "    if (enable === 1'b1)",
+        "      value = data_in;",
+        "    else if (enable !== 1'b0)",
+        f"      value = merge({state}, data_in);",
+        f"    {state} <= value;",
+        f"    {state_inverse} <= ~value;",
+        "  end",
+    ]
+
+
 def statetable_model(body):
     match = re.search(r"statetable\s*\(\s*\"([^\"]*)\"\s*,\s*\"([^\"]*)\"\s*\)\s*\{(.*?)\}", body, re.S)
     inputs = match.group(1).split()
@@ -248,7 +348,7 @@ def cell_model(name, body, census):
     elif "statetable" in body:
         lines += statetable_model(body)
     elif top_groups(body, "latch"):
-        raise ValueError(f"{name}: latch groups are not modelled")
+        lines += latch_model(*top_groups(body, "latch")[0])
     for pin, direction, function in pins:
         if direction == "output":
             lines.append(f"  assign {pin} = {verilog_expression(function)};")
@@ -262,17 +362,19 @@ def wrapper(top, ports):
     lines = [f"module {top}_vector_ports ("]
     names = list(ports)
     for index, name in enumerate(names):
-        direction, high = ports[name]
+        direction, high = ports[name][:2]
         width = f"[{high}:0] " if high >= 0 else ""
         separator = "," if index < len(names) - 1 else ""
         lines.append(f"  {direction:<6} wire {width}{name}{separator}")
     lines += [");", "", f"  {top} dut ("]
     connections = []
-    for name, (_, high) in ports.items():
-        if high < 0:
-            connections.append(f"    .{name} ({name})")
-        else:
+    for name, port in ports.items():
+        high = port[1]
+        escaped = port[2] if len(port) > 2 else high >= 0
+        if escaped:
             connections += [f"    .\\{name}[{bit}] ({name}[{bit}])" for bit in range(high + 1)]
+        else:
+            connections.append(f"    .{name} ({name})")
     lines += [",\n".join(connections), "  );", "", "endmodule", ""]
     return lines
 
@@ -292,7 +394,14 @@ def main():
     arguments = parser.parse_args()
 
     netlist_text = pathlib.Path(arguments.netlist).read_text()
-    used = netlist_cells(netlist_text)
+    try:
+        instances = netlist_instances(netlist_text)
+        ports = netlist_ports(netlist_text, arguments.top)
+    except ValueError as error:
+        sys.exit(f"{arguments.netlist}: {error}")
+    if not instances or not ports:
+        sys.exit(f"{arguments.netlist}: no cells or no ports in module {arguments.top}")
+    used = {cell for cell, _ in instances}
     modelled = known_modules(arguments.kit_models) | known_modules(arguments.own_models)
     wanted = used - modelled
     cells = find_cells(pathlib.Path(arguments.liberty_dir), wanted)
@@ -302,13 +411,17 @@ def main():
 
     lines = ["// Generated by cell_models.py from the Liberty function strings", "`timescale 1ns/1ps", ""]
     for name in sorted(cells):
-        lines += cell_model(name, cells[name], arguments.census)
+        try:
+            lines += cell_model(name, cells[name], arguments.census)
+        except (ValueError, AttributeError) as error:
+            sys.exit(f"{name}: {error}")
     pathlib.Path(arguments.cells_out).write_text("\n".join(lines))
     pathlib.Path(arguments.wrapper_out).write_text(
         "\n".join(["// Generated by cell_models.py from the netlist ports", "`timescale 1ns/1ps", ""]
-                  + wrapper(arguments.top, netlist_ports(netlist_text, arguments.top))))
+                  + wrapper(arguments.top, ports)))
+    escaped = sum(1 for port in ports.values() if port[2])
+    print(f"instances {len(instances)}, ports {len(ports)} ({escaped} as escaped bits)")
     print(f"cells used {len(used)}, kit or own models {len(used & modelled)}, generated {len(cells)}")
-
 
 if __name__ == "__main__":
     main()

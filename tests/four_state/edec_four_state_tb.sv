@@ -93,6 +93,9 @@ module edec_four_state_tb;
   bit          seen_unknown [OUTPUTS];
   real         unknown_time [OUTPUTS];
 
+  string       scan_name    [2] = '{"scan_en", "scan_mode"};
+  logic        scan_control [2];
+
   always_comb begin
     output_value[0]  = {7'd0, cmd0_ready};
     output_value[1]  = {7'd0, cmd1_ready};
@@ -149,6 +152,13 @@ module edec_four_state_tb;
         $display("FOUR_STATE %-16s UNKNOWN  %b at %0.3f ns", output_name[i], first_unknown[i], unknown_time[i]);
       end else
         $display("FOUR_STATE %-16s known    %b", output_name[i], output_value[i]);
+    end
+    // Scan controls at the netlist
+    scan_control[0] = netlist.dut.scan_en;
+    scan_control[1] = netlist.dut.scan_mode;
+    foreach (scan_control[i]) begin
+      if (scan_control[i] !== 1'b0) failures++;
+      $display("FOUR_STATE %-16s %s %b", scan_name[i], scan_control[i] === 1'b0 ? "held low" : "NOT LOW ", scan_control[i]);
     end
     -> census;
     #0;

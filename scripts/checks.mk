@@ -1,0 +1,45 @@
+# ============================================================================
+# checks.mk
+# Layout and clock tree checks of the routed edec
+# ============================================================================
+
+SHELL          := /bin/bash
+CHECKS_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD     ?= $(CHECKS_ROOT)/build/flow/edec
+OPENROAD       ?= openroad
+CHECK_BUILD    ?= $(CHECKS_ROOT)/build/checks
+CHECK_DATABASE ?= $(FLOW_BUILD)/6_final.odb
+CHECK_SPEF     ?= $(wildcard $(basename $(CHECK_DATABASE)).spef)
+CHECK_THREADS  ?= 4
+
+# check_run(script, verdict name)
+# The log keeps the whole session and the console shows the verdicts. A
+# session that ends without its verdict line, by a Tcl error or a crash,
+# gets a failing verdict here.
+define check_run
+	@mkdir -p $(CHECK_BUILD)
+	@CHECK_DATABASE=$(abspath $(CHECK_DATABASE)) \
+	CHECK_SPEF=$(if $(CHECK_SPEF),$(abspath $(CHECK_SPEF))) \
+	CHECK_BUILD=$(CHECK_BUILD) \
+	FLOW_THREADS=$(CHECK_THREADS) \
+	OPENROAD=$(OPENROAD) \
+	$(OPENROAD) -no_splash -threads $(CHECK_THREADS) -exit $(CHECKS_ROOT)/scripts/$(1).tcl 2>&1 \
+	  | tee $(CHECK_BUILD)/$(1).log | grep --line-buffered -E '^(PASS|FAIL|$(2)) '; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ] && tail -n 1 $(CHECK_BUILD)/$(1).log | grep -q '^$(2) PASS'; then \
+	  exit 0; \
+	fi; \
+	if ! tail -n 1 $(CHECK_BUILD)/$(1).log | grep -q '^$(2) FAIL'; then \
+	  grep -vE '^(PASS|FAIL|$(2)) ' $(CHECK_BUILD)/$(1).log | tail -n 3; \
+	  echo "$(2) FAIL the session ended without a verdict, exit $$status, see $(CHECK_BUILD)/$(1).log"; \
+	fi; \
+	exit 1
+endef
+
+.PHONY: check-layout check-clock-tree
+
+check-layout:
+	$(call check_run,check_layout,CHECK_LAYOUT)
+
+check-clock-tree:
+	$(call check_run,check_clock_tree,CHECK_CLOCK_TREE)
