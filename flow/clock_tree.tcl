@@ -238,7 +238,7 @@ foreach bank [sram_instances] {
   set buffer [odb::dbInst_create $block $lead_buffer_master ${name}_clock_lead]
   $buffer setLocation [expr {[$pin_box xMin] - [ord::microns_to_dbu 2.0]}] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
-  set lead_net [odb::dbNet_create $block ${name}_clock_lead]
+  set lead_net [odb::dbNet_create $block ${name}_clock_lead_net]
   $lead_net setSigType CLOCK
   [$buffer findITerm Y] connect $lead_net
   [$bank findITerm clk] connect $lead_net

@@ -64,6 +64,20 @@ proc read_flow_constraints {} {
   unset_case_analysis [get_ports scan_en]
 }
 
+# A bit of a bus port is named with plain brackets, a port that synthesis
+# split with escaped ones.
+proc port_bit {name index} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm "$name\[$index\]"]
+  if {$bterm eq "NULL"} {
+    set bterm [$block findBTerm "$name\\\[$index\\\]"]
+  }
+  if {$bterm eq "NULL"} {
+    error "no port $name\[$index\]"
+  }
+  return $bterm
+}
+
 proc save_stage {name} {
   global build_dir
   write_db $build_dir/$name.odb

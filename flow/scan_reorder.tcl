@@ -107,7 +107,7 @@ foreach chain [lsort -integer [dict keys $members]] {
     incr position
   }
 
-  set scan_out [$block findBTerm "scan_out\\\[$chain\\\]"]
+  set scan_out [port_bit scan_out $chain]
   set port_driver ""
   foreach iterm [[$scan_out getNet] getITerms] {
     if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {

@@ -92,8 +92,7 @@ foreach chain [lsort -integer [dict keys $members]] {
     set ordered [concat [lrange $ordered 0 end-2] [lindex $ordered end] [lindex $ordered end-1]]
   }
 
-  # The database keeps bus bits of ports with escaped brackets.
-  set previous [port_net "scan_in\\\[$chain\\\]"]
+  set previous [port_net [[port_bit scan_in $chain] getName]]
   set position 0
   foreach inst $ordered {
     if {$position == [llength $ahb] && $position > 0 && [llength $core] > 0} {
@@ -109,7 +108,7 @@ foreach chain [lsort -integer [dict keys $members]] {
     incr position
   }
 
-  set scan_out [$block findBTerm "scan_out\\\[$chain\\\]"]
+  set scan_out [port_bit scan_out $chain]
   set tie_net [$scan_out getNet]
   $scan_out disconnect
   $scan_out connect $previous

@@ -144,7 +144,7 @@ set scan_chain_count     8
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density        0.62
+set place_density        0.40
 # Timing-driven placement rebuffers the netlist twice and takes three times
 # as long as plain placement, which CI may skip with PLACE_TIMING_DRIVEN=0.
 set place_timing_driven  1

@@ -82,7 +82,6 @@ close $stream
 abc -script $::env(FLOW_HOME)/scripts/abc_speed.script -D $synth_period_ps \
   -constr $constraints {*}$liberty_args {*}$dont_use_args
 
-splitnets -ports
 opt_clean -purge
 hilomap -singleton -hicell {*}$tie_high_cell -locell {*}$tie_low_cell
 opt_clean -purge

@@ -392,26 +392,29 @@ module edec
 
   // Switching set
   // Word address div 64 is the set, and set s belongs to thread s. The
-  // engine's busy flag has no port, so the check reads it inside the engine.
+  // engine's busy flag has no port, so the check reads it inside the engine,
+  // within the assertions alone so that tools that drop assertions see no
+  // reference across the module boundary.
   always_ff @(posedge core_clk) begin
-    if (!core_reset && u_save_restore.busy) begin
-      for (int i = 0; i < NUM_REQUESTERS; i++) begin
-        if (request_valid[i] && (i != REQ_ENGINE_READ) && (i != REQ_ENGINE_WRITE)) begin
-          assert (!((thread_state[sr_save_thread] == THREAD_SWITCHING) && (request_address[i][7:6] == sr_save_thread)))
-            else $error("switching-set: requester %0d names word %0d while thread %0d switches",
-                        i, request_address[i], sr_save_thread);
-        end
+    for (int i = 0; i < NUM_REQUESTERS; i++) begin
+      if (request_valid[i] && (i != REQ_ENGINE_READ) && (i != REQ_ENGINE_WRITE)) begin
+        assert (core_reset || !u_save_restore.busy
+                || !((thread_state[sr_save_thread] == THREAD_SWITCHING) && (request_address[i][7:6] == sr_save_thread)))
+          else $error("switching-set: requester %0d names word %0d while thread %0d switches",
+                      i, request_address[i], sr_save_thread);
       end
-      if (request_valid[REQ_ENGINE_READ]) begin
-        assert ((thread_state[sr_save_thread] == THREAD_SWITCHING) && (request_address[REQ_ENGINE_READ][7:6] == sr_save_thread))
-          else $error("switching-set: engine reads word %0d while serving thread %0d",
-                      request_address[REQ_ENGINE_READ], sr_save_thread);
-      end
-      if (request_valid[REQ_ENGINE_WRITE]) begin
-        assert ((thread_state[sr_save_thread] == THREAD_SWITCHING) && (request_address[REQ_ENGINE_WRITE][7:6] == sr_save_thread))
-          else $error("switching-set: engine writes word %0d while serving thread %0d",
-                      request_address[REQ_ENGINE_WRITE], sr_save_thread);
-      end
+    end
+    if (request_valid[REQ_ENGINE_READ]) begin
+      assert (core_reset || !u_save_restore.busy
+              || ((thread_state[sr_save_thread] == THREAD_SWITCHING) && (request_address[REQ_ENGINE_READ][7:6] == sr_save_thread)))
+        else $error("switching-set: engine reads word %0d while serving thread %0d",
+                    request_address[REQ_ENGINE_READ], sr_save_thread);
+    end
+    if (request_valid[REQ_ENGINE_WRITE]) begin
+      assert (core_reset || !u_save_restore.busy
+              || ((thread_state[sr_save_thread] == THREAD_SWITCHING) && (request_address[REQ_ENGINE_WRITE][7:6] == sr_save_thread)))
+        else $error("switching-set: engine writes word %0d while serving thread %0d",
+                    request_address[REQ_ENGINE_WRITE], sr_save_thread);
     end
   end
 
