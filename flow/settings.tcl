@@ -91,9 +91,9 @@ set macro_halo       1.0
 set channel_density  0.40
 set tap_distance     25
 
-# Fixed outline in um, empty until RTL freeze
-set core_width       {}
-set core_height      {}
+# Outline frozen at RTL freeze, from 57,744 um2 of cells and SRAMs at 48%
+set core_width       380.106
+set core_height      316.710
 
 # ----------------------------------------------------------------------------
 # Pins
