@@ -1184,9 +1184,10 @@ At 14 to 18 banks the same two rows hold three to four facing pairs and at
 most one single bank in each row. At the chosen 14 banks each row holds three
 facing pairs and one single bank at the east end, and column station 3 serves
 banks 12 and 13 alone. The floorplan script computes the outline from the
-synthesized netlist. At 14 banks it gives 56,765 um2 of cells and SRAMs in a
-core of 376.866 x 314.010 um, 48.0% utilization and 1.20 to 1 (floorplan of
-run place-14). Ten banks in a row (19 or 20 banks) need
+synthesized netlist. At 14 banks and the frozen RTL it gives 57,744 um2 of
+cells and SRAMs in a core of 380.106 x 316.710 um, 48.0% utilization and
+1.20 to 1 (floorplan of run full-14b), and this outline is frozen in the
+flow's settings. Ten banks in a row (19 or 20 banks) need
 about 412 um against a 402 um core, so those counts need narrower channels and
 a new review.
 

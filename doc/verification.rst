@@ -173,34 +173,49 @@ run, and the runs are recorded in the run table.
      - Result
      - Run
    * - Testbench, 11 runs
-     - All pass in ``signoff``. The workload gives 1.872 symbols a cycle and
+     - All pass in ``signoff``. The workload gives 1.862 symbols a cycle and
        the latency run 5 cycles on every bank with a spread of 0.
-     - signoff bench, commit 8522863
+     - signoff bench, commit 991852d
    * - Coverage
-     - 100% of lines (930) and of branches (410)
-     - signoff coverage, commit 8522863
+     - 100% of lines (947) and of branches (418)
+     - signoff coverage, commit 991852d
    * - Mutants
-     - 29 of 30 caught, and 17 of 20 in control logic
-     - signoff mutants, commit 8522863
+     - 29 of 30 caught, and 17 of 20 in control logic. The survivors 17, 97,
+       102 and 109 are argued equivalent at the ports by the bench's writer
+       and stay listed.
+     - signoff mutants, commit 991852d
+   * - Gate-level bench
+     - Every run passes on the synthesized and the clock-tree netlist.
+     - signoff gatesim on full-14b's clock-tree database (draft)
    * - Assertions
      - None fires on the design. Each was seen to fire on a copy with the
        fault it guards.
      - bench runs on scratch copies
-   * - Floorplan check
-     - Every item passes. A pin moved to the wrong edge and a missing
-       database each make it fail.
-     - place-14
+   * - Floorplan and layout checks
+     - Outline, pins, SLVT share (11.6%) and utilization pass. Layers and the
+       M7 reservation fail for want of wires.
+     - check-layout on full-14b's clock-tree database
+   * - Clock tree check
+     - SRAM clock lead 51.3 to 83.7 ps at FF passes. Insertion delay (max
+       524.5 ps) and skew (101.8 ps) miss.
+     - check-clock-tree on full-14b's clock-tree database
+   * - Scan shift simulation
+     - Eight chains of 3,086 to 3,087 flops, every scan flop on one chain,
+       both patterns shift through.
+     - scan-shift on full-14's placed and clock-tree netlists
+   * - Read latency, netlist against RTL
+     - 5 cycles on every bank in both.
+     - read-latency on full-14's placed and clock-tree netlists
    * - Four-state simulation
-     - Every control output is known after reset. A control register moved
-       behind a closed clock gate makes it fail. A clock gate's enable tied
-       low does not, because no control register of the design sits behind
-       a gate. 253 flip-flops stay unknown after reset and are not yet
-       explained.
-     - synthesized netlist at 14 banks
-   * - Early sign-off
-     - lock, placement (taps), sdc, constrained and exceptions pass in both
-       modes.
-     - place-14
+     - Every control output is known after reset. 253 of 24,694 flip-flops
+       stay unknown after reset and are not yet explained.
+     - four-state on the synthesized netlist and full-14's clock-tree netlist
 
-The scan shift simulation, the gate-level latency run, the clock tree targets
-and every sign-off check that needs a routed layout have not been run.
+Nothing has been run on a routed netlist, because no pass has been routed.
+The bench does not test an ``ERROR`` event and its clear in one cycle, which
+the ports cannot place, and checks the switching-cycle counters only as a
+lower bound. Reading the RTL, the bench's writer found that a thread shows
+as switching from when its context command reaches the head of its queue,
+and stops about eight cycles before its completion word, where the
+interface specification counts from the command leaving the queue to the
+word. This is not tested and stands as an open question on the RTL.

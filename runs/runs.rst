@@ -5,9 +5,11 @@ Run table
 The runs that decided something are listed in the following table. Stage
 reached is the last saved database. Slack is setup slack at the slow corner
 with ideal clocks, 5% derates and the specification's uncertainty, estimated
-from placement. Hold is not timed before the clock tree. Overflow is the
-global router's total overflow in gcells. No run has been detail-routed, so
-no DRC count exists yet.
+from placement, with propagated clocks once the tree is built. Hold is at
+the fast corner and is not timed before the clock tree. Overflow is the
+global router's total overflow in gcells, after one pass without its extra
+iterations where so marked. No run has been detail-routed, so no DRC count
+exists yet.
 
 .. list-table::
    :header-rows: 1
@@ -78,3 +80,25 @@ no DRC count exists yet.
      - not routed
      - 20,881
      - Placement at 16 and 14 banks
+   * - full-14
+     - d7f8426, 7180905
+     - 14
+     - clock tree; global route stopped after 80 minutes
+     - +10.7 (tree)
+     - 0
+     - +6.5
+     - 62,695 (one pass)
+     - not routed
+     - 21,976
+     - First two passes to global route
+   * - full-14b
+     - 991852d
+     - 14
+     - clock tree; global route not converged
+     - +16.1 (tree)
+     - 0
+     - +9.4
+     - 62,278 (one pass)
+     - not routed
+     - 22,222
+     - First two passes to global route

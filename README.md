@@ -8,52 +8,68 @@ context sets of CDF rows and sit in two rows around a crossbar of four column
 stations and three return stations. A save/restore engine moves context sets
 at tile boundaries, and AHB-Lite registers give status and counters.
 
-![Placed edec](doc/edec_placed.png)
+![Placed edec, run full-14b, cells coloured by unit](doc/edec_placed.png)
 
-The design is not signed off. It is placed, not yet routed.
+The design is not signed off. Its RTL is frozen and it is placed with its
+clock trees built, but no pass has been routed: global routing overflows at
+the column stations in the middle band (runs/passes.rst).
+
+## RTL freeze
+
+The RTL is frozen at commit 991852d. Its synthesis gives 140,927 cells
+(140,910 as `signoff` counts them) and 57,168 um2, and the floorplan counts
+57,744 um2 of cells and SRAMs. At 48% utilization and about 1.2:1 this gives
+the frozen core of 380.106 x 316.710 um (die 384.426 x 321.030 um), set in
+`flow/settings.tcl` (run full-14b). A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Targets and results
 
 The targets of the Merula-EDEC specification are given against the measured
 results below. Every figure names the run that made it. Runs are recorded in
-`runs/`.
+`runs/`. Run full-14b was made at commit 991852d.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | WNS -0.7 ps, TNS -0.7 ps, placed, ideal clocks; +2.9 ps on a clean rebuild | place-14, commit bb51b78; place-14r, commit 85ead74 |
-| Sustained throughput | at least 1.75 symbols a cycle | 1.872 symbols a cycle on the RTL | bench workload, commit 8522863 |
-| Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0, RTL only | bench latency, commit 8522863 |
-| Post-route read latency | as on the RTL | not run | |
-| Cells | about 50,000 (estimate) | 132,245 at synthesis, 136,525 placed | synth-14, place-14 |
-| SLVT share | at most 25% of cells | 14.2% placed | place-14 |
-| Outline | about 1.2:1 at 48% | 376.866 x 314.010 um core, 1.20:1, 48.0% | place-14 |
-| Pin sides, M7 reservation | east, west, south; 8 of 24 M7 tracks | floorplan check passes, placed only | place-14 |
-| Setup and hold uncertainty | 40/60 ps setup, 8 ps hold | in the SDC, early sign-off passes | place-14 |
-| Port budgets | 500, 625, 680, 1,000 ps | in the SDC, early sign-off passes | place-14 |
-| Static IR drop | 3% per rail | not run | |
-| Hold, clock tree, skew, SRAM clock lead | specification, section 9 | not run | |
-| Coverage | 90% of lines and branches | 100% and 100% | signoff, commit 8522863 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff, commit 8522863 |
-| Sign-off | SIGNOFF PASS | not reached | |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | +33.1 ps placed, +16.1 ps with the clock tree, placement parasitics; not routed | full-14b |
+| Hold at FF | slack not negative | +9.4 ps with the clock tree, placement parasitics, 1,739 hold buffers | full-14b |
+| Sustained throughput | at least 1.75 symbols a cycle | 1.862 symbols a cycle on the RTL | signoff bench, commit 991852d |
+| Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0, RTL and clock-tree netlist | signoff bench; read-latency on full-14 |
+| Post-route read latency | as on the RTL | not routed | |
+| Cells | about 50,000 (estimate), at most 150,000 | 140,910 at synthesis | signoff size, commit 991852d |
+| SLVT share | at most 25% of cells | 11.6% with the clock tree | check-layout on full-14b |
+| Outline | about 1.2:1 at 48% | 380.106 x 316.710 um core, 1.20:1, 48.0% | full-14b |
+| Pin sides, M7 reservation | east, west, south; 8 of 24 M7 tracks | pins pass; reservation not judged without wires | check-layout on full-14b |
+| Clock insertion delay at SS | at most 400 ps | 401.6 to 524.5 ps, mean 465.1 (missed) | check-clock-tree on full-14b |
+| Flop-to-flop skew at SS | at most 50 ps | 101.8 ps (missed) | check-clock-tree on full-14b |
+| SRAM clock lead at FF | at least 50 ps | 51.3 to 83.7 ps on all 14 banks | check-clock-tree on full-14b |
+| Routing | no overflow, no DRC | 62,278 gcells of overflow before the router's extra iterations | full-14b |
+| Static IR drop | 3% per rail | not routed | |
+| Coverage | 90% of lines and branches | 100% of 947 lines and 418 branches | signoff, commit 991852d |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff, commit 991852d |
+| Sign-off | SIGNOFF PASS | not reached, no whole run made | |
 
 ## Status
 
 Closed: the specification, interface specification and review table, the
-reference model, the full-size RTL at 14 banks with the specification's
-assertions, the self-checking bench (11 runs, all pass in `signoff`), coverage
-and mutants, the constraints of both modes, and the flow through detailed
-placement on the designed floorplan with its floorplan check and a
-four-state reset check of the synthesized netlist.
+reference model, the full-size RTL at 14 banks with its assertions, the
+self-checking bench, coverage and mutants, the constraints of both modes,
+and the flow from synthesis to GDS with scan (eight chains, a lockup latch
+on chain 0, restitched by clock leaf after the tree), clock trees with the
+SRAM clock lead, timing repair at two corners, global and detailed route,
+fill and the GDS merge. The project's own checks of the layout, the clock
+tree, scan shift, four-state reset and gate-level latency are written and
+each was seen to fail on a bad input. On the clock-tree database of
+full-14b, `signoff` passes structure, crossings, equiv and gatesim.
 
-Open, each listed in `signoff/pending`: clock tree, routing, GDS and every
-check that needs them, the post-route latency, the scan shift simulation, the
-IR drop and RTL freeze. The cell count is 2.6 times the planned 50,000, and
-the specification's planned size is corrected to the synthesized figure.
-Timed with the global route's parasitics, place-14 shows -382 ps before any
-post-route repair, so the write-data paths from the lanes to the far column
-stations need a registered write-data head before routing. The four-state
-check judges the control outputs only, and 253 of 23,604 flip-flops stay
-unknown after reset, which are not yet listed and explained.
+Open, each listed in `signoff/pending`: routing, which overflows at the
+column stations' read-data select, and every check that needs a routed
+layout; the clock tree's insertion delay and skew; and `signoff`'s rtl
+check, which cannot match 366 registers that lost their names in
+synthesis. The cell count is 2.8 times the planned 50,000. The four
+surviving mutants are argued equivalent in the bench's notes, and the
+bench cannot place an `ERROR` event and its clear in one cycle from the
+ports.
 
 ## Tools
 
@@ -67,11 +83,19 @@ of the kit is copied into the repository.
     .ci/run
 
 It runs `make ci`: the reference model's tests, `signoff run signoff/edec.toml
---only lock,design,bench,mutants`, synthesis, floorplan, power grid, scan
-replacement, global and detailed placement, `signoff run --early` on the placed
-database, the floorplan check and the four-state reset check. CI places
-without timing-driven rebuffering to save time, so placed timing is judged on
-`make place`. A clean CI run took 22 minutes on 8 threads.
+--only lock,design,bench,mutants,coverage`, synthesis, floorplan, power grid,
+scan replacement, global and detailed placement, `signoff run --early` on the
+placed database, the floorplan check and the four-state reset check. CI
+places without timing-driven rebuffering to save time, so placed timing is
+judged on `make place`.
+
+## Sign-off
+
+`make signoff` rebuilds the block from a clean checkout to GDS, runs
+`signoff run signoff/edec.toml` whole into `build/signoff/edec`, and then the
+project's own checks. Every check runs even when an earlier one fails, and
+the target fails if any did. It takes hours, so it runs outside CI. Only
+SIGNOFF PASS from the installed `signoff` command signs the design off.
 
 ## Make targets
 
@@ -83,13 +107,24 @@ without timing-driven rebuffering to save time, so placed timing is judged on
 | `make synth` | `build/flow/edec/1_synth.v` |
 | `make floorplan` | floorplan, power grid and scan replacement, `2_floorplan.odb` |
 | `make place` | timing-driven global and detailed placement, `3_place.odb` |
+| `make clock-tree` | clock trees, SRAM clock lead, scan restitching and repair, `4_cts.odb` |
+| `make global-route` | global route and repair, `5_1_grt.odb` |
+| `make route` | fill and detailed route, `5_2_route.odb` |
+| `make finish` | final database, netlist, DEF and SPEF, `6_final.odb` |
+| `make gds` | the merged GDS, `6_final.gds` |
+| `make signoff` | the whole sign-off and the own checks |
 | `make early` | `signoff run --early` on the placed database |
-| `make check-floorplan` | the floorplan and scan check on the placed database |
-| `make four-state` | Icarus four-state reset check of the synthesized netlist |
-| `make layout-image` | the layout picture of the placed design |
+| `make check-floorplan` | the floorplan and scan check |
+| `make check-layout` | the routed layout check |
+| `make check-clock-tree` | insertion delay, skew and SRAM clock lead |
+| `make four-state` | Icarus four-state reset check, `FOUR_STATE_NETLIST` to choose the netlist |
+| `make scan-shift` | scan chain trace and shift simulation, `scan-shift-negative` for its bad inputs |
+| `make read-latency` | bank-by-bank read latency of RTL and netlist |
+| `make layout-image`, `make routed-image` | the layout pictures in `doc/` |
 
 A stage reruns only when the content of its inputs changes. `build/` holds
-every result and is not part of the repository.
+every result and is not part of the repository. Runs repeat exactly only at
+the same `FLOW_THREADS`, which the recorded runs set to 6.
 
 ## Layout
 
@@ -100,7 +135,7 @@ every result and is not part of the repository.
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and its tests |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | synthesis, floorplan, power grid, scan and placement scripts |
+| `flow/` | flow scripts from synthesis to GDS, by stage |
 | `scripts/` | the project's own checks |
 | `tests/` | inputs and benches of the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and open items |
