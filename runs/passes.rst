@@ -79,9 +79,55 @@ A single pass without them (probe grtprobe) left 62,695 gcells of overflow,
 140 um wide where the lanes and the column stations meet. The placed
 picture shows why. The cells fill the free area to the placement density of
 0.62 around the middle and leave the band's ends and the pin channels
-empty, while cells take only about a quarter of the free area overall. The
-next pass lowers the placement density to 0.40 so that the cells spread over
-the band.
+empty, while cells take only about a quarter of the free area overall.
+
+Run full-14b lowered the placement density to 0.40, which spread the cells
+over the band but left the overflow at 62,278 gcells in the same single
+pass, 34,012 on M2 and 18,633 on M4. Density was therefore not the cause.
+The congestion report names the column stations' read-data select
+(``read_data_next``, 20,803 markers) and the SRAM outputs
+(``bank_read_data``, 7,285) far ahead of any other net. The hot spot lies
+in the middle band under stations 1 and 2 of the north row, where each
+station selects three 256-bit read buses from four banks and takes five
+256-bit write buses. The plan's estimate of about 2,050 wires against
+4,600 M4 and M6 tracks holds for the band as a whole but not at the
+stations, where the select's inputs and outputs meet within a few tens of
+microns on M2 and M4.
+
+Three probes placed the same netlist of full-14b without timing-driven
+rebuffering on four threads and ran one pass of global routing straight
+after global placement. They are compared by the overflow summed over the
+router's congestion markers, which counts 34,620 for full-14 and 34,852 for
+full-14b. The results are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Change
+     - Summed overflow
+     - Markers
+   * - gpl_control
+     - density 0.40, no timing-driven rebuffering
+     - 10,189
+     - 5,676
+   * - gpl_padded
+     - station cells padded by two sites
+     - no change, the global placer does not read instance padding
+     -
+   * - gpl_pad2
+     - every cell padded by two sites on each side
+     - 15,447
+     - 6,704
+
+Padding every cell spread the design by 10% in wire length and made the
+overflow worse, so pin access is not what limits. The untimed placement
+overflows a third as much as the timing-driven one with its repair, which
+points at the timing-driven net weights and the buffers of the placement
+repair pulling the stations' select together. The next step is to judge,
+with the same probe, a timing-driven placement whose weights leave out the
+stations' read-data nets, and a placement region for each station's
+read-data select twice its present size, before any change to the RTL.
 
 3 Results
 =========
