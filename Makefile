@@ -47,11 +47,11 @@ early: $(FLOW_BUILD)/3_place.odb
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# CI places without timing-driven rebuffering, which takes a third of the
-# time. Placed timing is judged on the timing-driven run of make place.
+# CI places without the setup repair after placement. Placed timing is
+# judged on make place.
 ci: model-test
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) place early check-floorplan four-state PLACE_TIMING_DRIVEN=0
+	$(MAKE) place early check-floorplan four-state PLACE_SETUP_REPAIR=0
 
 # ----------------------------------------------------------------------------
 # Sign-off of the routed block

@@ -21,11 +21,10 @@ save_stage 3_2_stitched
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
-# Placement leaves a few write-data paths from the lanes' write queues to the
-# far column stations just over the period, so setup is repaired here before
+# Global placement is not timing-driven, so setup is repaired here before
 # legalization rather than left to the clock tree stage. The quick placement
-# of CI is not timed and skips it.
-if {$place_timing_driven} {
+# of CI skips it.
+if {$place_setup_repair} {
   repair_timing -setup -sequence "unbuffer,sizeup,swap,buffer,vt_swap"
 }
 detailed_placement

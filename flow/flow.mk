@@ -8,8 +8,9 @@ FLOW_SCRIPTS        := $(FLOW_ROOT)/flow
 FLOW_BUILD          ?= $(FLOW_ROOT)/build/flow/edec
 FLOW_THREADS        ?= 8
 NUM_BANKS           ?= 14
-PLACE_TIMING_DRIVEN ?= 1
-export FLOW_BUILD FLOW_THREADS NUM_BANKS PLACE_TIMING_DRIVEN
+PLACE_TIMING_DRIVEN ?= 0
+PLACE_SETUP_REPAIR  ?= 1
+export FLOW_BUILD FLOW_THREADS NUM_BANKS PLACE_TIMING_DRIVEN PLACE_SETUP_REPAIR
 
 YOSYS               ?= yosys
 OPENROAD            ?= openroad
@@ -40,7 +41,7 @@ gds:          $(FLOW_BUILD)/6_final.gds
 # that hash differs, so its time moves only on a real change.
 define content_stamp
 	@mkdir -p $(FLOW_BUILD)
-	@{ sha256sum $(filter-out flow-force,$^) | cut -d' ' -f1; echo NUM_BANKS=$(NUM_BANKS) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN); } | sha256sum > $@.new
+	@{ sha256sum $(filter-out flow-force,$^) | cut -d' ' -f1; echo NUM_BANKS=$(NUM_BANKS) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) PLACE_SETUP_REPAIR=$(PLACE_SETUP_REPAIR); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

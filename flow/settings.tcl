@@ -145,10 +145,16 @@ set scan_chain_count     8
 # Placement
 # ----------------------------------------------------------------------------
 set place_density        0.40
-# Timing-driven placement rebuffers the netlist twice and takes three times
-# as long as plain placement, which CI may skip with PLACE_TIMING_DRIVEN=0.
-set place_timing_driven  1
+# Timing-driven global placement pulled the column stations' read-data
+# select together and tripled the global route overflow (runs/passes.rst),
+# so placement is routability-driven only and setup is repaired after it.
+# CI skips that repair with PLACE_SETUP_REPAIR=0.
+set place_timing_driven  0
 if {[info exists ::env(PLACE_TIMING_DRIVEN)]} {
   set place_timing_driven $::env(PLACE_TIMING_DRIVEN)
+}
+set place_setup_repair   1
+if {[info exists ::env(PLACE_SETUP_REPAIR)]} {
+  set place_setup_repair $::env(PLACE_SETUP_REPAIR)
 }
 set clock_wire_layer     M5

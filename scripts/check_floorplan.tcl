@@ -312,8 +312,15 @@ proc buffered_nets {net} {
 set lengths {}
 set visited 0
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set input [$block findBTerm "scan_in\\\[$chain\\\]"]
-  set output [$block findBTerm "scan_out\\\[$chain\\\]"]
+  # Bus bits have plain brackets, bits of a split port escaped ones.
+  set input  [$block findBTerm "scan_in\[$chain\]"]
+  set output [$block findBTerm "scan_out\[$chain\]"]
+  if {$input eq "NULL"} {
+    set input [$block findBTerm "scan_in\\\[$chain\\\]"]
+  }
+  if {$output eq "NULL"} {
+    set output [$block findBTerm "scan_out\\\[$chain\\\]"]
+  }
   if {$input eq "NULL" || $output eq "NULL" || [$input getNet] eq "NULL"} {
     lappend chain_faults "chain $chain has no scan ports"
     lappend lengths 0

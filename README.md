@@ -86,7 +86,7 @@ It runs `make ci`: the reference model's tests, `signoff run signoff/edec.toml
 --only lock,design,bench,mutants,coverage`, synthesis, floorplan, power grid,
 scan replacement, global and detailed placement, `signoff run --early` on the
 placed database, the floorplan check and the four-state reset check. CI
-places without timing-driven rebuffering to save time, so placed timing is
+skips the setup repair after placement to save time, so placed timing is
 judged on `make place`.
 
 ## Sign-off
