@@ -124,10 +124,16 @@ Padding every cell spread the design by 10% in wire length and made the
 overflow worse, so pin access is not what limits. The untimed placement
 overflows a third as much as the timing-driven one with its repair, which
 points at the timing-driven net weights and the buffers of the placement
-repair pulling the stations' select together. The next step is to judge,
-with the same probe, a timing-driven placement whose weights leave out the
-stations' read-data nets, and a placement region for each station's
-read-data select twice its present size, before any change to the RTL.
+repair pulling the stations' select together.
+
+Probe untimed then ran the flow's own placement without timing-driven
+rebuffering but with the setup repair after it, on six threads. It met
+setup within 2.9 ps (TNS -12.8 ps) with ideal clocks, and its one-pass
+global route summed 13,101 of overflow over 7,483 markers, with 4,145 gcells
+on M2 and 4,638 on M4 against 34,012 and 18,633 for full-14b. The flow now
+places this way (``flow/settings.tcl``), and run full-14c continues from
+this placement through the clock tree and routing. Its results were not in
+when this record was written.
 
 3 Results
 =========

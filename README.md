@@ -43,7 +43,7 @@ results below. Every figure names the run that made it. Runs are recorded in
 | Clock insertion delay at SS | at most 400 ps | 401.6 to 524.5 ps, mean 465.1 (missed) | check-clock-tree on full-14b |
 | Flop-to-flop skew at SS | at most 50 ps | 101.8 ps (missed) | check-clock-tree on full-14b |
 | SRAM clock lead at FF | at least 50 ps | 51.3 to 83.7 ps on all 14 banks | check-clock-tree on full-14b |
-| Routing | no overflow, no DRC | 62,278 gcells of overflow before the router's extra iterations | full-14b |
+| Routing | no overflow, no DRC | 62,278 gcells of overflow in one global route pass; 4,145 on M2 and 4,638 on M4 after routability-driven placement | full-14b; probe untimed |
 | Static IR drop | 3% per rail | not routed | |
 | Coverage | 90% of lines and branches | 100% of 947 lines and 418 branches | signoff, commit 991852d |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff, commit 991852d |
@@ -62,9 +62,10 @@ tree, scan shift, four-state reset and gate-level latency are written and
 each was seen to fail on a bad input. On the clock-tree database of
 full-14b, `signoff` passes structure, crossings, equiv and gatesim.
 
-Open, each listed in `signoff/pending`: routing, which overflows at the
-column stations' read-data select, and every check that needs a routed
-layout; the clock tree's insertion delay and skew; and `signoff`'s rtl
+Open, each listed in `signoff/pending`: routing, which overflowed at the
+column stations' read-data select until placement stopped being
+timing-driven and is not yet routed in full-14c, and every check that needs
+a routed layout; the clock tree's insertion delay and skew; and `signoff`'s rtl
 check, which cannot match 366 registers that lost their names in
 synthesis. The cell count is 2.8 times the planned 50,000. The four
 surviving mutants are argued equivalent in the bench's notes, and the
