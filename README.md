@@ -88,7 +88,8 @@ It runs `make ci`: the reference model's tests, `signoff run signoff/edec.toml
 scan replacement, global and detailed placement, `signoff run --early` on the
 placed database, the floorplan check and the four-state reset check. CI
 skips the setup repair after placement to save time, so placed timing is
-judged on `make place`.
+judged on `make place`. A clean CI run with an empty HOME took 30 minutes
+on 8 threads at commit 33dfd4e, against the 20-minute aim.
 
 ## Sign-off
 
