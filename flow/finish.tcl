@@ -10,6 +10,23 @@ open_stage $build_dir/5_2_route.odb "slow fast"
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------------------
+# Decap and filler cells go in after routing, since their shapes lie on M1
+# below the routing layers. Placed before it in run full-16, their 356,838
+# instances were 2.5 times the logic's, and the router reached 46 GB.
+# The placer fills a gap only with cells of its neighbours' implant, so
+# every threshold voltage in use gets its own fill.
+set fill_masters {}
+foreach tag $vt_tags {
+  foreach name {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${name}_ASAP7_75t_$tag
+  }
+}
+filler_placement $fill_masters
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
 # Final database
 # ----------------------------------------------------------------------------
 # A Verilog module keeps cells and wires in one name space, and the SRAM

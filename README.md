@@ -123,8 +123,8 @@ SIGNOFF PASS from the installed `signoff` command signs the design off.
 | `make place` | timing-driven global and detailed placement, `3_place.odb` |
 | `make clock-tree` | clock trees, SRAM clock lead, scan restitching and repair, `4_cts.odb` |
 | `make global-route` | global route and repair, `5_1_grt.odb` |
-| `make route` | fill and detailed route, `5_2_route.odb` |
-| `make finish` | final database, netlist, DEF and SPEF, `6_final.odb` |
+| `make route` | detailed route, `5_2_route.odb`, at most `ROUTE_PASSES` passes (30) on `ROUTE_THREADS` threads |
+| `make finish` | fill, final database, netlist, DEF and SPEF, `6_final.odb` |
 | `make gds` | the merged GDS, `6_final.gds` |
 | `make views` | hand-off views in `build/flow/edec/handoff/`: abstract LEF, Liberty models at SS and FF, GDS, netlist, SPEF and the SDC of both modes |
 | `make signoff` | the whole sign-off and the own checks |
