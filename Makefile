@@ -7,6 +7,7 @@ SHELL        := /bin/bash
 CONFIG       := signoff/edec.toml
 SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 PYTHON       ?= python3
 
 .PHONY: all ci model-test lint bench mutants early signoff own-checks clean
@@ -62,7 +63,7 @@ OWN_CHECKS := check-floorplan check-layout check-clock-tree four-state-final sca
 
 signoff: gds
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/edec || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/edec || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

@@ -5,6 +5,9 @@
 
 include = ["signoff/edec.limits.toml", "signoff/edec_power.toml"]
 design  = "design.json"
+# The flat block has about 141,000 cells and 357,000 fill cells, so every
+# tool gets four times its stock time-out.
+patience = 4
 
 [files]
 synth = "build/flow/edec/1_synth.v"

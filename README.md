@@ -108,8 +108,10 @@ on 8 threads at commit cbdc4d6, against the 20-minute aim.
 `make signoff` rebuilds the block from a clean checkout to GDS, runs
 `signoff run signoff/edec.toml` whole into `build/signoff/edec`, and then the
 project's own checks. Every check runs even when an earlier one fails, and
-the target fails if any did. It takes hours, so it runs outside CI. Only
-SIGNOFF PASS from the installed `signoff` command signs the design off.
+the target fails if any did. It takes hours, so it runs outside CI.
+`SIGNOFF_FLAGS=--record` writes the run's figures to `runs/signoff.csv`,
+against which the record check holds later runs. Only SIGNOFF PASS from the
+installed `signoff` command signs the design off.
 
 ## Make targets
 
