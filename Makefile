@@ -58,13 +58,16 @@ ci: model-test
 # Sign-off of the routed block
 # ----------------------------------------------------------------------------
 # Every check runs even when an earlier one fails, and the target fails at
-# the end if any did. The verdict and figures are in build/signoff/edec.
+# the end if any did. The own checks run beside the sign-off run and print
+# after it. The verdict and figures are in build/signoff/edec.
 OWN_CHECKS := check-floorplan check-layout check-clock-tree four-state-final scan-shift read-latency
 
 signoff: gds
-	@status=0; \
+	@mkdir -p build/checks; status=0; \
+	$(MAKE) -k own-checks > build/checks/own-checks.log 2>&1 & own=$$!; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/edec || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	wait $$own || status=1; \
+	cat build/checks/own-checks.log; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
