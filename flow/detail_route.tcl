@@ -34,3 +34,10 @@ detailed_route \
   -or_seed               1 \
   -verbose               1
 save_stage 5_2_route
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+# The kit's technology LEF states no antenna rules and its library has no
+# diode cell, so there is nothing to repair. The check is kept as a record.
+check_antennas -report_file $build_dir/5_2_route_antenna.rpt
