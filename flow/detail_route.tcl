@@ -14,7 +14,8 @@ open_stage $build_dir/5_1_grt.odb
 # Each pass writes its own marker report, since a pass takes up to an hour
 # here and a stopped run saves no database. ROUTE_PASSES stops it earlier,
 # and ROUTE_THREADS sets its own thread count, since its memory grows with
-# the threads.
+# the threads. The router counts its passes from 0 and -droute_end_iter
+# names the last one.
 if {![grt::have_routes]} {
   error "5_1_grt.odb holds no global route"
 }
@@ -30,7 +31,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer \
 detailed_route \
   -output_drc            $build_dir/5_2_route_drc.rpt \
   -drc_report_iter_step  1 \
-  -droute_end_iter       $route_passes \
+  -droute_end_iter       [expr {$route_passes - 1}] \
   -or_seed               1 \
   -verbose               1
 save_stage 5_2_route
