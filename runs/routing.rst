@@ -91,8 +91,9 @@ parasitics after the tree. The stage's repair added 643 buffers for slew,
 
 ``filler_placement`` fills a gap only with cells of its neighbours'
 implant, and stopped on the first gap beside an RVT cell (DPL-0050). The
-route stage now passes fill and decap cells of all three threshold
-voltages, and placed 356,838 of them.
+route stage then passed fill and decap cells of all three threshold
+voltages, and placed 356,838 of them. From commit b0b17cb the finish stage
+places them after detailed routing (runs/signoff-run.rst).
 
 2.4 Router options
 ------------------

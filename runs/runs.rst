@@ -8,8 +8,8 @@ with ideal clocks, 5% derates and the specification's uncertainty, estimated
 from placement, with propagated clocks once the tree is built. Hold is at
 the fast corner and is not timed before the clock tree. Overflow is the
 global router's total overflow in gcells, after one pass without its extra
-iterations where so marked. No run has been detail-routed to the end, so no DRC count
-exists yet.
+iterations where so marked. DRC is the detailed router's marker count at
+its last pass.
 
 .. list-table::
    :header-rows: 1
@@ -146,3 +146,14 @@ exists yet.
      - not yet routed
      - 23,616 (global route)
      - Core reset distribution
+   * - full-17
+     - 2eba71c
+     - 14
+     - routed (four router passes), fill, GDS, whole sign-off run
+     - -119.4 (routed, extracted)
+     - -46,048.5
+     - -9.9
+     - 0
+     - 1,082
+     - 23,562 (global route)
+     - First whole sign-off run

@@ -1,0 +1,173 @@
+========================================
+Run record: first whole sign-off run
+========================================
+
+1 Run
+=====
+
+Run full-17 rebuilt the block from a clean clone of the repository at
+commit 2eba71c on a new machine, since no database of full-16 was left.
+It ran ``make global-route FLOW_THREADS=14`` and then ``make signoff
+FLOW_THREADS=14 ROUTE_THREADS=14 ROUTE_PASSES=3 SIGNOFF_JOBS=12
+SIGNOFF_FLAGS=--record`` in the same clone, which resumed at detailed
+route by the content stamps. The RTL, constraints and every stage up to
+global route are those of full-16 (commit 5a3d369).
+
+The router was to be held to three passes so that finish, the GDS and the
+whole sign-off run could follow in the same session. At commit 2eba71c the
+script passed ``ROUTE_PASSES`` to ``-droute_end_iter``, which names the last
+pass counted from 0, so the router made four passes. Commit dc9c596 makes
+``ROUTE_PASSES`` a count, and ``ROUTE_PASSES=4`` repeats full-17. Full-16
+had needed about an hour a pass on 7 threads and was stopped in its fourth
+pass with no database saved.
+
+The make process was stopped once, as the finish stage began, and started
+again with ``SIGNOFF_JOBS=6``, since twelve sign-off jobs beside the own
+checks risked the machine's 47 GB. The finish stage ran again from its
+start, and the routed database was kept.
+
+2 Cause and fix
+===============
+
+2.1 Fill after routing
+----------------------
+
+Full-16 placed 356,838 fill and decap cells before detailed routing, 2.5
+times the logic's 139,921 cells. Their shapes lie on M1, below the
+routing layers, so the router gains nothing from them. The finish stage
+now places them after detailed routing (commit b0b17cb), as the stock
+flow does.
+
+The router's peak memory did not follow the instance count. It reached
+45.4 GB on 14 threads without fill, against 46.4 GB on 7 threads with
+it, and the first pass left 89,251 violations against 89,763. The fill
+was therefore neither the cause of the memory nor of the violations. The
+first pass took 44.7 minutes against 62.1, from the doubled thread count.
+
+2.2 Router threads and passes
+-----------------------------
+
+``ROUTE_THREADS`` gives the router its own thread count and
+``ROUTE_PASSES`` caps its passes (30 by default). Both are read by
+``flow/detail_route.tcl`` from the environment that ``flow/flow.mk``
+exports.
+
+2.3 Thread count and the clock tree
+-----------------------------------
+
+Placement on 14 threads gave the same slack as full-16 on 7 (-135.3 ps,
+TNS -33,242.8 ps). The clock tree stage did not. Its repair ended at
+-38.3 ps with 3,045 hold buffers, against -54.9 ps and 3,246 for full-16,
+and every bank kept its clock lead. Runs therefore repeat only at the same
+``FLOW_THREADS``, as the README says.
+
+2.4 Where the router struggles
+------------------------------
+
+The marker report after the second pass was binned into squares of 20 um
+by a short script outside the repository. The markers lie in the middle
+band between the two bank rows, y = 80 to 240 um, and almost none over the
+banks. The worst squares are at x = 200 to 240 um and y = 100 to 140 um,
+with 867 and 901 markers each, against fewer than 100 over most of the band.
+Apart from synthesised nets, the nets named most often are the banks' read
+data (3,456 markers), the supplies (3,292) and the stations' read-data
+select (505). This is the hot spot of the column stations that global
+placement showed before (runs/passes.rst, section 2.4). Global route
+reaches no overflow there only with 75% of M2 and M3 offered, and the
+detailed router needed four passes to clear most of it.
+
+The end-of-line keep-out rule of M2 gives the largest single group of
+markers (7,068 of 20,426 after the second pass). It is a congestion symptom
+here, since the squares outside the band have almost none.
+
+3 Results
+=========
+
+3.1 Detailed route
+------------------
+
+The router's passes are given in the following table, from the stage's log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Elapsed (min)
+     - Violations after it
+     - Peak memory (GB)
+   * - 0
+     - 44.7
+     - 89,251
+     - 45.4
+   * - 1
+     - 54.9
+     - 20,697
+     - 47.8
+   * - 2
+     - 38.4
+     - 17,166
+     - 47.8
+   * - 3
+     - 20.1
+     - 1,082
+     - 47.8
+
+The whole stage took 2 hours 38 minutes on 14 threads, and 246 MB of swap
+was used once. The 1,082 markers left are 495 end-of-line keep-out, 232
+shorts, 184 metal spacing, 110 end-of-line spacing, 40 cut spacing and 21
+rechecks, 1,047 of them on M2 to M4 and the vias between. The stage's
+``check_antennas`` found no violation, as the kit states no antenna rules.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 1082.
+    [INFO DRT-0267] cpu time = 33:00:41, elapsed time = 02:38:04, memory = 37146.71 (MB), peak = 47771.15 (MB)
+    [INFO ANT-0002] Found 0 net violations.
+
+3.2 Timing through the stages
+-----------------------------
+
+The finish stage placed 353,393 fill cells and extracted the routed
+parasitics. Slack through the stages is given in the following table,
+setup at the slow corner and hold at the fast one, from each stage's
+report.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Full-16 setup WNS / TNS (ps)
+     - Full-17 setup WNS / TNS (ps)
+     - Full-17 hold WNS (ps)
+   * - Placement
+     - -135.3 / -33,242.8
+     - -135.3 / -33,242.8
+     - not timed
+   * - Clock tree, after repair
+     - -54.9 / -157.6
+     - -38.3 / -104.8
+     - +9.8
+   * - Global route, after repair
+     - -12.9 / -30.8
+     - -47.5 / -152.1
+     - +14.3
+   * - Routed and extracted
+     - not routed
+     - -119.4 / -46,048.5
+     - -9.9
+
+Setup lost 72 ps from global route to the extracted layout. The worst path
+runs from ``g_lane[1].u_lane.stage_thread[4]`` through a chain of BUFx2
+fan-out buffers, one of which drives 54 fF at a slew of 227 ps, to
+``g_lane[1].u_lane.extract.row[184]``. Its launch clock arrives 525 ps
+after the root and its capture clock 468 ps, so the tree's spread costs
+57 ps as well. No timing repair runs after detailed routing yet.
+
+4 Sign-off
+==========
+
+The whole ``signoff run`` and the own checks on the final netlist were
+still running when sections 1 to 3 were written. Checks that had ended by
+then passed lock, size, design, coverage and bench. Antenna, structure,
+equiv and grid failed only because their rows in ``signoff/pending`` had
+nothing left to excuse.

@@ -10,9 +10,10 @@ at tile boundaries, and AHB-Lite registers give status and counters.
 
 ![Placed edec, run full-14b, cells coloured by unit](doc/edec_placed.png)
 
-The design is not signed off. Its RTL is frozen and it is placed with its
-clock trees built and globally routed without overflow, but no pass has
-been detail-routed to the end (runs/routing.rst).
+The design is not signed off. Its RTL is frozen, and run full-17 took it
+from a clean checkout to a routed GDS, with 1,082 router markers left and
+setup missed by 119.4 ps, and then into a whole sign-off run
+(runs/signoff-run.rst).
 
 ## RTL freeze
 
@@ -29,13 +30,14 @@ cells and 56,976 um2 from the same RTL (run full-15).
 
 The targets of the Merula-EDEC specification are given against the measured
 results below. Every figure names the run that made it. Runs are recorded in
-`runs/`. Run full-14b was made at commit 991852d and run full-16 at
-commit 5a3d369.
+`runs/`. Run full-14b was made at commit 991852d, run full-16 at commit
+5a3d369 and run full-17 at commit 2eba71c, whose stages up to global route
+are those of 5a3d369.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | -12.9 ps after repair at global route, four paths from `sr_save_ready` (missed) | full-16 |
-| Hold at FF | slack not negative | +12.1 ps after repair at global route, 4,741 hold buffers | full-16 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | -119.4 ps routed and extracted, in the finish stage's report (missed); -47.5 ps after repair at global route | full-17 |
+| Hold at FF | slack not negative | -9.9 ps routed and extracted, in the finish stage's report (missed); +14.3 ps at global route | full-17 |
 | Sustained throughput | at least 1.75 symbols a cycle | 1.862 symbols a cycle on the RTL | signoff bench, commit 991852d |
 | Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0, RTL and clock-tree netlist | signoff bench; read-latency on full-14 |
 | Post-route read latency | as on the RTL | not routed | |
@@ -43,10 +45,10 @@ commit 5a3d369.
 | SLVT share | at most 25% of cells | 11.6% with the clock tree | check-layout on full-14b |
 | Outline | about 1.2:1 at 48% | 380.106 x 316.710 um core, 1.20:1, 48.0% | full-14b |
 | Pin sides, M7 reservation | east, west, south; 8 of 24 M7 tracks | pins pass; reservation not judged without wires | check-layout on full-14b |
-| Clock insertion delay at SS | at most 400 ps | 198.3 to 592.5 ps (missed); best of three attempts 302.4 to 411.7 ps | check-clock-tree on full-16 and probe cts-3 |
-| Flop-to-flop skew at SS | at most 50 ps | 377.8 ps with the reset synchroniser's intended lead (missed); best of three attempts 90.6 ps | check-clock-tree on full-16 and probe cts-3 |
-| SRAM clock lead at FF | at least 50 ps | 54.9 to 76.8 ps on 13 banks, 25.6 ps on bank 7 (missed) | check-clock-tree on full-16 |
-| Routing | no overflow, no DRC | global route without overflow; 17,376 violations after the third detailed route pass, not completed | full-16 |
+| Clock insertion delay at SS | at most 400 ps | 198.3 to 571.1 ps on the clock-tree database (missed); best of three attempts 302.4 to 411.7 ps | check-clock-tree on full-17 and probe cts-3 |
+| Flop-to-flop skew at SS | at most 50 ps | 363.9 ps with the reset synchroniser's intended lead on the clock-tree database (missed); best of three attempts 90.6 ps | check-clock-tree on full-17 and probe cts-3 |
+| SRAM clock lead at FF | at least 50 ps | 51.4 to 84.2 ps on all 14 banks, clock-tree database | check-clock-tree on full-17 |
+| Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed) | full-17 |
 | Static IR drop | 3% per rail | not routed | |
 | Coverage | 90% of lines and branches | 100% of 947 lines and 418 branches | signoff, commit 991852d |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff, commit 991852d |
@@ -60,26 +62,23 @@ self-checking bench, coverage and mutants, the constraints of both modes,
 and the flow from synthesis to GDS with scan (eight chains, a lockup latch
 on chain 0, restitched by clock leaf after the tree), clock trees with the
 SRAM clock lead, timing repair at two corners, global and detailed route,
-fill and the GDS merge. Detailed route has not yet run to the end, and the
-GDS merge was tried only on an unrouted database. The project's own checks of the layout, the clock
+fill and the GDS merge, run end to end in full-17. The project's own checks of the layout, the clock
 tree, scan shift, four-state reset and gate-level latency are written and
 each was seen to fail on a bad input. On the clock-tree database of
 full-14b, `signoff` passes structure, crossings, equiv and gatesim.
 
-Open, each listed in `signoff/pending`: detailed routing and every check
-that needs a routed layout. Run full-16 at commit 5a3d369 reached global
-route without overflow at -12.9 ps setup and +12.1 ps hold, after the core
-reset synchroniser was held at the core centre and clocked early
-(runs/reset.rst). Its detailed route left 89,763 violations after the first
-of 30 passes, mostly on M2, 20,671 after the second and 17,376 after the third, at
-about an hour a pass, and was still running when this was written.
-The four paths left start at the `sr_save_ready` port, whose logic passes
-nine cells before its register. The clock tree misses its insertion delay
-and skew targets after three attempts (runs/routing.rst), and bank 7's
-clock lead is 25.6 ps at FF after the tree's repair. `signoff`'s rtl check
-passes on a draft floorplan database of the new netlist but has not run on
-a final one. The cell count is 2.8 times
-the planned 50,000. The four
+Open, each listed in `signoff/pending`: the router's last markers, setup
+and hold after routing, and the checks that fail on them. Run full-17
+rebuilt the block at 14 threads from a clean checkout and routed it in
+four passes of the detailed router (2 hours 38 minutes, 47.8 GB peak),
+which left 1,082 markers in the middle band between the bank rows. Fill
+now goes in after routing. Setup lost 72 ps from global route to the
+extracted layout, and no timing repair runs after routing yet
+(runs/signoff-run.rst). The clock tree misses its insertion delay and skew
+targets after three attempts (runs/routing.rst). In full-17 every bank
+kept its clock lead after the tree's repair (51.4 to 84.2 ps at FF), where
+bank 7 of full-16 had 25.6 ps. The cell count is 2.8 times the planned
+50,000. The four
 surviving mutants are argued equivalent in the bench's notes, and the
 bench cannot place an `ERROR` event and its clear in one cycle from the
 ports.
