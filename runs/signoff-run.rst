@@ -163,11 +163,43 @@ fan-out buffers, one of which drives 54 fF at a slew of 227 ps, to
 after the root and its capture clock 468 ps, so the tree's spread costs
 57 ps as well. No timing repair runs after detailed routing yet.
 
-4 Sign-off
+4 Own checks
+============
+
+The own checks ran on the final database, netlist and SPEF of full-17
+beside the sign-off run. Their results are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - check-floorplan
+     - pass, 8 items
+   * - check-layout
+     - pass, 6 items: 160,312 of 160,339 signal nets routed, SLVT 15.2% of
+       156,423 cells, no signal shape on the 2,007 owned M7 tracks,
+       utilization 52.1%
+   * - check-clock-tree
+     - fail, 2 of 17 items: insertion 184.1 to 571.4 ps against 400 ps,
+       skew 374.7 ps against 50 ps; SRAM lead 55.2 to 80.4 ps at FF on all
+       14 banks
+   * - four-state-final
+     - pass, 12 control outputs known after reset
+   * - scan-shift
+     - pass, 8 chains of 3,058 to 3,059 flops traced and shifted with no
+       mismatch
+   * - read-latency
+     - pass, 5 cycles on all 14 banks in the RTL and the routed netlist
+
+The 27 signal nets without wires are the unread inputs that the sign-off
+configuration lists.
+
+5 Sign-off
 ==========
 
-The whole ``signoff run`` and the own checks on the final netlist were
-still running when sections 1 to 3 were written. Checks that had ended by
-then passed lock, size, design, coverage and bench. Antenna, structure,
-equiv and grid failed only because their rows in ``signoff/pending`` had
-nothing left to excuse.
+The whole ``signoff run`` was still running when this section was written.
+Of the checks that had ended, lock, size, design, coverage and bench
+passed. Antenna, structure, equiv, grid, crossings, rtl and gatesim failed
+only because their rows in ``signoff/pending`` had nothing left to excuse,
+so those rows were removed.

@@ -10,6 +10,8 @@ at tile boundaries, and AHB-Lite registers give status and counters.
 
 ![Placed edec, run full-14b, cells coloured by unit](doc/edec_placed.png)
 
+![Routed edec, run full-17, from its GDS](doc/edec_routed.png)
+
 The design is not signed off. Its RTL is frozen, and run full-17 took it
 from a clean checkout to a routed GDS, with 1,082 router markers left and
 setup missed by 119.4 ps, and then into a whole sign-off run
@@ -40,14 +42,14 @@ are those of 5a3d369.
 | Hold at FF | slack not negative | -9.9 ps routed and extracted, in the finish stage's report (missed); +14.3 ps at global route | full-17 |
 | Sustained throughput | at least 1.75 symbols a cycle | 1.862 symbols a cycle on the RTL | signoff bench, commit 991852d |
 | Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0, RTL and clock-tree netlist | signoff bench; read-latency on full-14 |
-| Post-route read latency | as on the RTL | not routed | |
+| Post-route read latency | as on the RTL | 5 cycles on all 14 banks, RTL and routed netlist | read-latency on full-17 |
 | Cells | about 50,000 (estimate), at most 150,000 | 140,910 at synthesis | signoff size, commit 991852d |
-| SLVT share | at most 25% of cells | 11.6% with the clock tree | check-layout on full-14b |
+| SLVT share | at most 25% of cells | 15.2% of 156,423 cells, routed | check-layout on full-17 |
 | Outline | about 1.2:1 at 48% | 380.106 x 316.710 um core, 1.20:1, 48.0% | full-14b |
-| Pin sides, M7 reservation | east, west, south; 8 of 24 M7 tracks | pins pass; reservation not judged without wires | check-layout on full-14b |
-| Clock insertion delay at SS | at most 400 ps | 198.3 to 571.1 ps on the clock-tree database (missed); best of three attempts 302.4 to 411.7 ps | check-clock-tree on full-17 and probe cts-3 |
-| Flop-to-flop skew at SS | at most 50 ps | 363.9 ps with the reset synchroniser's intended lead on the clock-tree database (missed); best of three attempts 90.6 ps | check-clock-tree on full-17 and probe cts-3 |
-| SRAM clock lead at FF | at least 50 ps | 51.4 to 84.2 ps on all 14 banks, clock-tree database | check-clock-tree on full-17 |
+| Pin sides, M7 reservation | east, west, south; 8 of 24 M7 tracks | pins pass; no signal shape on the 2,007 owned M7 tracks | check-layout on full-17 |
+| Clock insertion delay at SS | at most 400 ps | 184.1 to 571.4 ps routed and extracted (missed); best of three attempts 302.4 to 411.7 ps | check-clock-tree on full-17 and probe cts-3 |
+| Flop-to-flop skew at SS | at most 50 ps | 374.7 ps with the reset synchroniser's intended lead, routed and extracted (missed); best of three attempts 90.6 ps | check-clock-tree on full-17 and probe cts-3 |
+| SRAM clock lead at FF | at least 50 ps | 55.2 to 80.4 ps on all 14 banks, routed and extracted | check-clock-tree on full-17 |
 | Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed) | full-17 |
 | Static IR drop | 3% per rail | not routed | |
 | Coverage | 90% of lines and branches | 100% of 947 lines and 418 branches | signoff, commit 991852d |
