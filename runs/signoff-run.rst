@@ -198,8 +198,76 @@ configuration lists.
 5 Sign-off
 ==========
 
-The whole ``signoff run`` was still running when this section was written.
-Of the checks that had ended, lock, size, design, coverage and bench
-passed. Antenna, structure, equiv, grid, crossings, rtl and gatesim failed
-only because their rows in ``signoff/pending`` had nothing left to excuse,
-so those rows were removed.
+The whole ``signoff run`` started after the GDS and had not ended when
+this section was written, after about 110 minutes. The checks that had
+ended are given in the following table. Each check marked as a stale row
+passed every item, and failed only because its row in ``signoff/pending``
+had nothing left to excuse. Those rows were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, size, design, coverage, bench, mutants
+     - pass
+   * - antenna, structure, equiv, grid, crossings, rtl, gatesim
+     - pass apart from a stale row
+   * - placement, macros, power, parasitics, corners
+     - pass apart from a stale row
+   * - ir
+     - pass apart from a stale row, static drop 2.66% on VDD and 2.46%
+       on VSS at the 48 bump points of each rail
+
+The timing reports that the run had written by then give the following
+worst slacks. They are read from its report files, not from its verdict.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup (ps)
+     - Hold (ps)
+   * - func
+     - SS
+     - -16.8
+     - +40.2
+   * - func
+     - TT
+     - +254.8
+     - +23.9
+   * - func
+     - FF
+     - +361.1
+     - +12.7
+   * - shift
+     - SS
+     - +5,529.8
+     - -47.2
+   * - shift
+     - FF
+     - +5,680.5
+     - -32.7
+
+The worst setup path in func runs from the core reset synchroniser's
+second stage to the first stage of the AHB side's synchroniser for it,
+under the 1.25 ns maximum delay of that crossing. The worst hold path in
+shift runs from the ``ahb_rst_n`` port to the AHB reset synchroniser's
+first stage. Both are single paths that a repair after routing can reach.
+The flow's own report at the finish stage read -119.4 ps of setup on a
+lane path where sign-off reads -16.8 ps worst, which is not explained yet.
+
+The sign-off DRC had written 146,705 markers in its sampled windows, most
+of them on the auxiliary via rules V4.M5, V7.M8, V5.M6, V6.M7 and V2.M3
+(117,899) and on M1.S.2 (9,333). Whether these count against the design or
+belong to the rules that stock blocks also break is the check's to say,
+and its verdict was not in yet. LVS had not started.
+
+6 Not checked
+=============
+
+The verdict of the whole run, its drc, lvs, routing and timing checks and
+``runs/signoff.csv`` were not available when this record was committed.
+No timing repair or ECO ran after routing. The 1,082 router markers were
+not read one by one.

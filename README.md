@@ -51,10 +51,10 @@ are those of 5a3d369.
 | Flop-to-flop skew at SS | at most 50 ps | 374.7 ps with the reset synchroniser's intended lead, routed and extracted (missed); best of three attempts 90.6 ps | check-clock-tree on full-17 and probe cts-3 |
 | SRAM clock lead at FF | at least 50 ps | 55.2 to 80.4 ps on all 14 banks, routed and extracted | check-clock-tree on full-17 |
 | Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed) | full-17 |
-| Static IR drop | 3% per rail | not routed | |
+| Static IR drop | 3% per rail | 2.66% on VDD, 2.46% on VSS, at the 48 bump points of each rail | signoff ir on full-17 |
 | Coverage | 90% of lines and branches | 100% of 947 lines and 418 branches | signoff, commit 991852d |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff, commit 991852d |
-| Sign-off | SIGNOFF PASS | not reached, no whole run made | |
+| Sign-off | SIGNOFF PASS | whole run started on full-17, not ended when this was written; setup -16.8 ps in func at SS and hold -47.2 ps in shift at SS in its timing reports | full-17 |
 
 ## Status
 
