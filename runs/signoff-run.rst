@@ -14,7 +14,7 @@ route by the content stamps. The RTL, constraints and every stage up to
 global route are those of full-16 (commit 5a3d369).
 
 The router was to be held to three passes so that finish, the GDS and the
-whole sign-off run could follow in the same session. At commit 2eba71c the
+whole sign-off run could follow the same day. At commit 2eba71c the
 script passed ``ROUTE_PASSES`` to ``-droute_end_iter``, which names the last
 pass counted from 0, so the router made four passes. Commit dc9c596 makes
 ``ROUTE_PASSES`` a count, and ``ROUTE_PASSES=4`` repeats full-17. Full-16
