@@ -1191,6 +1191,10 @@ flow's settings. Ten banks in a row (19 or 20 banks) need
 about 412 um against a 402 um core, so those counts need narrower channels and
 a new review.
 
+The place of every bank, the gaps, the middle band and the pin channels at
+the frozen outline, and where the units were placed in run full-17, are
+given in the Merula-EDEC floorplan note, sections 2 to 4.
+
 8.3 Routing
 -----------
 
@@ -1200,7 +1204,9 @@ west to east, about 2,050 wires against about 4,600 M4 and M6 tracks
 (estimate). The chip top owns one third of the M7 tracks across the whole
 block for its front-end-to-reconstruction buses. They are reserved by M7
 routing blockages, eight tracks in every 24, aligned to the M7 track grid, and
-no block metal lies on them. The LEF abstract leaves them open.
+no block metal lies on them. The LEF abstract leaves them open. The
+owned tracks by position and what a crossing bus of the chip top may use are
+given in the Merula-EDEC integration notes, section 6.
 
 The first congestion risk is the pin channels and their mouths on the middle
 band, where the 1,046 SRAM pins of a pair turn from M4 into M5 and M7 over the
@@ -1214,7 +1220,10 @@ The grid is M1 and M2 rails, M5 and M6 straps, M7 straps inside the block's
 own M7 tracks, and M8 and M9 straps, with the supply pins on M9. The static IR
 drop limit is 3% per rail. The analysis feeds each rail at points on M9 at an
 assumed 50 um bump pitch, and adds 4 mW for each SRAM at 800 MHz (estimate
-from an abstract model), 56 mW for the fourteen banks.
+from an abstract model), 56 mW for the fourteen banks. The strap widths,
+pitches and places are given in the Merula-EDEC floorplan note, section 6,
+and the bump places and the measured drop in the Merula-EDEC integration
+notes, section 5.
 
 
 9 Timing
