@@ -157,7 +157,7 @@ the same `FLOW_THREADS`, which runs full-15a and full-15 set to 7.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface specification, design review, verification plan |
+| `doc/` | specification, interface specification, design review, verification plan, integration notes, floorplan note |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | self-checking top-level testbench |
 | `model/` | reference model and its tests |
