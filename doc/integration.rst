@@ -429,9 +429,9 @@ tracks, up to 2,007 wires. Its wires have to be of minimum width (0.032 um)
 and on the track grid, because the block may route on tracks 8 and 23
 beside every group at the minimum spacing. The top has no other layer over
 the block, since M6 and M8 belong to the block, so a bus keeps to M7 from
-edge to edge and connects to nothing of the block. The block does not reserve M8 or M9 for
-the top. M8 carries horizontal supply straps 1.6 um wide on a 21.6 um pitch
-and M9 the supply pins.
+edge to edge and connects to nothing of the block. The block does not
+reserve M8 or M9 for the top. M8 carries horizontal supply straps 1.6 um
+wide on a 21.6 um pitch, and M9 the supply pins.
 
 
 7 Test
