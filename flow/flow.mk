@@ -207,3 +207,17 @@ layout-image: $(FLOW_BUILD)/3_place.odb
 
 routed-image: $(FLOW_BUILD)/6_final.gds
 	$(PYTHON_EXE) $(FLOW_SCRIPTS)/routed_image.py $(FLOW_BUILD)/6_final.gds $(FLOW_ROOT)/doc/edec_routed.png
+
+# ----------------------------------------------------------------------------
+# Cut demand of the middle band
+# ----------------------------------------------------------------------------
+CUT_DEMAND_DB ?= $(FLOW_BUILD)/5_1_grt.odb
+export CUT_DEMAND_DB
+
+# The script checks for the database itself, so that this target never
+# starts a flow stage.
+.PHONY: cut-demand
+cut-demand:
+	@mkdir -p $(FLOW_BUILD)
+	$(OPENROAD) -python -no_splash -threads 2 $(FLOW_SCRIPTS)/cut_demand.py > $(FLOW_BUILD)/cut_demand.log 2>&1 \
+	  || { tail -20 $(FLOW_BUILD)/cut_demand.log; exit 1; }
