@@ -232,6 +232,16 @@ module edec_tb;
   longint       probe_delay  [$];
   longint       probe_accept [$];
 
+  // Edges seen at the ports for the exact-timing checks
+  longint       last_accept_edge [NUM_THREADS];
+  bit           record_edges = 1'b0;
+  longint       result_edges [NUM_THREADS][$];
+  bit           result_hold [2] = '{1'b0, 1'b0};
+  longint       result_open_edge [2] = '{-1, -1};
+  longint       last_transfer_edge [2] = '{-1, -1};
+  int           outstanding_limit [NUM_THREADS] = '{0, 0, 0, 0};
+  int           beat_limit [NUM_THREADS] = '{-1, -1, -1, -1};
+
   function automatic void new_streams();
     for (int t = 0; t < NUM_THREADS; t++) begin
       streams[t] = new(t, longint'(seed) * 1000 + epoch);
@@ -322,6 +332,8 @@ module edec_tb;
       return 0;
     if (head.gate >= 0 && !gate_open[head.gate])
       return 0;
+    if (outstanding_limit[t] > 0 && in_flight[t].size() >= outstanding_limit[t])
+      return 0;
     if (head.wait_idle && (!all_idle() || next_edge - last_result_edge <= head.delay))
       return 0;
     if (head.parity >= 0 && (next_edge % 2) != head.parity)
@@ -354,6 +366,7 @@ module edec_tb;
         flight.command     = streams[thread].commands.pop_front();
         flight.accept_edge = core_cycle;
         flight.index       = sent[thread];
+        last_accept_edge[thread] = core_cycle;
         sent[thread]++;
         if (flight.command.word[31:30] == MODE_CONTEXT) begin
           if (flight.command.word[22])
@@ -406,6 +419,8 @@ module edec_tb;
     end
     flight = in_flight[thread].pop_front();
     results[thread]++;
+    if (record_edges)
+      result_edges[thread].push_back(edge_number);
     last_result_edge   = edge_number;
     last_progress_edge = core_cycle;
     if (word != flight.command.expected)
@@ -453,14 +468,17 @@ module edec_tb;
       end
       if (transfer) begin
         take_result(lane, word, presented_edge);
+        last_transfer_edge[lane] = core_cycle;
         presented = 0;
       end
       if (sym_valid[lane] && !presented) begin
         presented      = 1;
         presented_edge = core_cycle;
       end
-      // The parser's receiver is in the core domain and stops in its reset
-      sym_ready[lane] = core_rst_n && !(result_stall_percent > 0 && random.chance(result_stall_percent));
+      // The parser's receiver is in the core domain and stops in its reset.
+      // A held port takes a result only at its open edge.
+      sym_ready[lane] = core_rst_n && !(result_stall_percent > 0 && random.chance(result_stall_percent))
+                        && (!result_hold[lane] || core_cycle + 1 == result_open_edge[lane]);
       transfer        = sym_valid[lane] && sym_ready[lane];
       word            = sym_data[lane];
     end
@@ -519,7 +537,8 @@ module edec_tb;
         for (int k = 0; k < NUM_THREADS && !offered; k++) begin
           candidate = (turn + k) % NUM_THREADS;
           if (streams[candidate] != null && streams[candidate].beats.size() != 0
-              && seen_space[candidate] && !tile_hold[candidate]) begin
+              && seen_space[candidate] && !tile_hold[candidate]
+              && !(beat_limit[candidate] >= 0 && beats_sent[candidate] >= beat_limit[candidate])) begin
             thread  = candidate;
             offered = 1;
           end
@@ -1413,6 +1432,123 @@ module edec_tb;
     tready_exempt = 1'b0;
   endtask
 
+  // ==========================================================================
+  // Exact stall of one thread's tile data
+  // ==========================================================================
+  // Thread 1 starts a tile of which only the first beat is sent. The parser
+  // keeps one command of thread 1 outstanding at a time, so that its held
+  // command never fills the shared command port (interface specification,
+  // section 8). The other threads decode literals and fixed symbols on
+  // banks of their own lane with every port open, so only the held data can
+  // slow a thread. Once thread 1 has used up its beat, each other thread
+  // must return one result every two cycles (section 7.2) throughout the
+  // stall window, and thread 1 none. Once released, with its commands no
+  // longer held back, all four threads must keep that rate.
+  localparam int STALL_WINDOW = 1000;
+
+  function automatic void lane_private_symbol(int thread);
+    int bank;
+    int row;
+    int slot;
+    if (streams[thread].random.chance(60)) begin
+      streams[thread].literal(streams[thread].random.below(2));
+      return;
+    end
+    bank = (thread / 2) * (NUM_BANKS / 2) + streams[thread].random.below(NUM_BANKS / 2);
+    row  = bank + NUM_BANKS * streams[thread].random.below(SET_ROWS / NUM_BANKS);
+    slot = streams[thread].random.below(slot_count(row_size(row)));
+    streams[thread].symbol(MODE_FIXED, row, slot, streams[thread].draw(row, slot));
+  endfunction
+
+  // Every result of each decoding thread in the window is two edges after
+  // the thread's previous one, and the other threads return none
+  function automatic void check_rate(string what, longint first_edge, longint last_edge, bit [3:0] decoding);
+    longint previous;
+    int     count;
+    for (int t = 0; t < NUM_THREADS; t++) begin
+      previous = -1;
+      count    = 0;
+      foreach (result_edges[t][i]) begin
+        if (result_edges[t][i] < first_edge || result_edges[t][i] > last_edge)
+          continue;
+        count++;
+        if (decoding[t] && previous >= 0 && result_edges[t][i] != previous + 2)
+          fail($sformatf("%s: thread %0d returned results at edges %0d and %0d, not two cycles apart",
+                         what, t, previous, result_edges[t][i]));
+        previous = result_edges[t][i];
+      end
+      $display("%s: thread %0d returned %0d results in edges %0d to %0d", what, t, count, first_edge, last_edge);
+      if (decoding[t] && count < (last_edge - first_edge) / 2)
+        fail($sformatf("%s: thread %0d returned %0d results in %0d cycles, fewer than one every two cycles",
+                       what, t, count, last_edge - first_edge + 1));
+      if (!decoding[t] && count != 0)
+        fail($sformatf("%s: thread %0d returned %0d results with its tile data held", what, t, count));
+    end
+  endfunction
+
+  task automatic tile_stall_exact();
+    int     saved_command_gap;
+    int     saved_result_stall;
+    int     saved_tile_gap;
+    int     results_before;
+    longint start;
+    longint window_start;
+    longint release_edge;
+    saved_command_gap    = command_gap_percent;
+    saved_result_stall   = result_stall_percent;
+    saved_tile_gap       = tile_gap_percent;
+    command_gap_percent  = 0;
+    result_stall_percent = 0;
+    tile_gap_percent     = 0;
+    // Two beats hold enough bits for the restart to complete
+    beat_limit[1]        = beats_sent[1] + streams[1].beats.size() + 2;
+    outstanding_limit[1] = 1;
+    for (int t = 0; t < NUM_THREADS; t++) begin
+      streams[t].switch_context(FLAG_RESTART, null);
+      for (int i = 0; i < ((t == 1) ? 1200 : 3000); i++)
+        lane_private_symbol(t);
+      streams[t].finish();
+      result_edges[t].delete();
+    end
+    record_edges   = 1'b1;
+    traffic_enable = 1'b1;
+
+    // Thread 1 has used up its beat when a command waits 100 cycles
+    start = core_cycle;
+    while (!(in_flight[1].size() != 0 && result_edges[1].size() != 0 && core_cycle - last_result_of(1) > 100)
+           && core_cycle - start < 5000)
+      @(negedge core_clk);
+    if (core_cycle - start >= 5000)
+      fail("thread 1 did not stall on its held tile data within 5000 cycles");
+    window_start = core_cycle;
+    $display("thread 1 stalled at edge %0d after %0d results of its tile", window_start, result_edges[1].size());
+    repeat (STALL_WINDOW) @(negedge core_clk);
+    check_rate("tile data of thread 1 held", window_start, window_start + STALL_WINDOW - 1, 4'b1101);
+
+    results_before       = results[1];
+    beat_limit[1]        = -1;
+    outstanding_limit[1] = 0;
+    release_edge         = core_cycle;
+    while (results[1] == results_before && core_cycle - release_edge < 2000)
+      @(negedge core_clk);
+    $display("thread 1 released at edge %0d, next result at edge %0d", release_edge, result_edges[1][$]);
+    repeat (100) @(negedge core_clk);
+    window_start = core_cycle;
+    repeat (STALL_WINDOW / 2) @(negedge core_clk);
+    check_rate("thread 1 released", window_start, window_start + STALL_WINDOW / 2 - 1, 4'b1111);
+
+    wait_all_done(100000);
+    check_streams_empty();
+    record_edges         = 1'b0;
+    command_gap_percent  = saved_command_gap;
+    result_stall_percent = saved_result_stall;
+    tile_gap_percent     = saved_tile_gap;
+  endtask
+
+  function automatic longint last_result_of(int thread);
+    return (result_edges[thread].size() == 0) ? 0 : result_edges[thread][$];
+  endfunction
+
   task automatic run_hazards();
     int        bank;
     longint    stall_start;
@@ -1512,6 +1648,7 @@ module edec_tb;
     fixed_lane_against_reads(seed % 2, bank);
     fixed_lane_against_reads(1 - seed % 2, bank);
     space_ignored_stall(random.below(NUM_THREADS), mix);
+    tile_stall_exact();
   endtask
 
   // ==========================================================================
@@ -1975,6 +2112,236 @@ module edec_tb;
                      cleared_latest, kept_earliest));
   endtask
 
+  // ==========================================================================
+  // Collisions placed in one core cycle
+  // ==========================================================================
+  // Every trial starts at one phase of both clocks (8 core periods make 5
+  // AHB periods) and starts its AHB transfer a fixed number of core cycles
+  // later, so the core handles its read or write in the same core cycle of
+  // every trial. Only the event moves, one core cycle a step. A read sweep
+  // finds the first event offset that the read no longer sees, which is the
+  // event of the read's own cycle. A clear sweep finds the first offset that
+  // outlives the clear. The interface specification, section 8, keeps an
+  // error of the clear's cycle and drops a counter event of the clear's
+  // cycle, so the two flips fall at one offset for ERROR and one apart for a
+  // counter. Reads and clears of one trial are taken as handled in one core
+  // cycle, which the two registers confirm together: no other handshake
+  // offset gives both spacings.
+  localparam int COLLISION_FIRST = 8;
+  localparam int COLLISION_LAST  = 48;
+  localparam int COLLISION_START = 24;
+
+  // Outcomes by offset: 0 before the flip, 1 from it on, -1 where two trials
+  // of one offset disagree
+  function automatic int sweep_flip(string what, int outcome [int]);
+    int flip;
+    int previous;
+    int first_value;
+    bit first;
+    flip        = -1000;
+    first       = 1;
+    first_value = -1;
+    previous    = 0;
+    foreach (outcome[x]) begin
+      if (outcome[x] < 0)
+        fail($sformatf("%s: trials at offset %0d disagree", what, x));
+      if (first)
+        first_value = outcome[x];
+      else if (x != previous + 1)
+        fail($sformatf("%s: no trial at offset %0d", what, previous + 1));
+      if (outcome[x] == 1 && flip == -1000)
+        flip = x;
+      if (outcome[x] == 0 && flip != -1000)
+        fail($sformatf("%s: outcome falls back at offset %0d after the flip at %0d", what, x, flip));
+      previous = x;
+      first    = 0;
+    end
+    if (flip == -1000 || first_value != 0)
+      fail($sformatf("%s: the sweep did not cross the handled cycle", what));
+    return flip;
+  endfunction
+
+  function automatic void note_outcome(ref int outcome [int], input longint offset, input bit value);
+    if (!outcome.exists(int'(offset)))
+      outcome[int'(offset)] = value;
+    else if (outcome[int'(offset)] != int'(value))
+      outcome[int'(offset)] = -1;
+  endfunction
+
+  task automatic align_trial(output longint base);
+    do
+      @(negedge core_clk);
+    while (core_cycle % 8 != 0);
+    base = core_cycle;
+  endtask
+
+  // One size fault on a thread of lane 0 against a read of ERROR or a write
+  // of one to its bit. The offset is the fault's dequeue edge, from its
+  // accept edge and the thread's phase (interface specification, section 7.2).
+  task automatic error_collision_trial(input int thread, input int step, input bit clear,
+                                       output longint offset, output bit outcome);
+    bit [31:0] during;
+    bit [31:0] after;
+    bit [31:0] mask;
+    int        status;
+    longint    base;
+    longint    start;
+    longint    accept;
+    mask = 32'h1 << (4 * thread);
+    align_trial(base);
+    fork
+      begin
+        repeat (step) @(negedge core_clk);
+        #(period_ns / 4.0);
+        streams[thread].error(symbol_word(MODE_ADAPTIVE, thread, 1, 0, 3), ERROR_SIZE);
+      end
+      begin
+        repeat (COLLISION_START) @(negedge core_clk);
+        if (clear)
+          ahb_write(ADDRESS_ERROR, mask, status);
+        else
+          ahb_read(ADDRESS_ERROR, during, status);
+        if (status != AHB_OKAY)
+          fail("AHB access of ERROR answered ERROR in a collision trial");
+      end
+    join
+    start = core_cycle;
+    while (!(streams[thread].commands.size() == 0 && in_flight[thread].size() == 0) && core_cycle - start < 2000)
+      @(negedge core_clk);
+    repeat (40) @(negedge core_clk);
+    accept = last_accept_edge[thread];
+    offset = accept + 2 + (((accept - core_release_edge) % 2 == thread % 2) ? 0 : 1) - base;
+    ahb_value(ADDRESS_ERROR, after);
+    if ((after & ~mask) != 0)
+      fail($sformatf("ERROR reads %08h in a collision trial of thread %0d", after, thread));
+    if (clear) begin
+      outcome = after[4 * thread];
+    end
+    else begin
+      outcome = !during[4 * thread];
+      if (!after[4 * thread])
+        fail($sformatf("size fault of thread %0d at offset %0d never set ERROR", thread, offset));
+    end
+    if (after[4 * thread]) begin
+      ahb_must_write(ADDRESS_ERROR, mask, "ERROR");
+      ahb_expect(ADDRESS_ERROR, 32'h0, "ERROR after a collision trial");
+    end
+  endtask
+
+  // One symbol transfer on lane 0, at an edge the bench picks, against a
+  // read of SYMBOLS0 or a counter clear. Results of thread 0 are held at the
+  // port, so the transfer's edge is the offset.
+  task automatic counter_collision_trial(input int step, input bit clear,
+                                         output longint offset, output bit outcome);
+    bit [31:0] during;
+    bit [31:0] after;
+    int        status;
+    longint    base;
+    longint    start;
+    during = '0;
+    ahb_must_write(ADDRESS_COUNTER_CONTROL, 32'h2, "COUNTER_CONTROL");
+    start = core_cycle;
+    while (!sym_valid[0] && core_cycle - start < 2000)
+      @(negedge core_clk);
+    align_trial(base);
+    if (!sym_valid[0])
+      fail("no result held on lane 0 for a counter collision trial");
+    result_open_edge[0] = base + step;
+    repeat (COLLISION_START) @(negedge core_clk);
+    if (clear)
+      ahb_write(ADDRESS_COUNTER_CONTROL, 32'h2, status);
+    else
+      ahb_read(ADDRESS_SYMBOLS, during, status);
+    if (status != AHB_OKAY)
+      fail("AHB access of a counter register answered ERROR in a collision trial");
+    while (core_cycle <= base + step + 4)
+      @(negedge core_clk);
+    repeat (8) @(negedge core_clk);
+    if (last_transfer_edge[0] != base + step)
+      fail($sformatf("lane 0 result transferred at edge %0d, where the trial placed it at %0d",
+                     last_transfer_edge[0], base + step));
+    offset = step;
+    ahb_value(ADDRESS_SYMBOLS, after);
+    if (after > 1 || during > 1)
+      fail($sformatf("SYMBOLS0 reads %0d, then %0d over one symbol", during, after));
+    if (clear) begin
+      outcome = after[0];
+    end
+    else begin
+      outcome = !during[0];
+      if (after != 1)
+        fail($sformatf("symbol at offset %0d left SYMBOLS0 at %0d", step, after));
+    end
+  endtask
+
+  task automatic collision_sweeps();
+    int     error_read [int];
+    int     error_clear [int];
+    int     counter_read [int];
+    int     counter_clear [int];
+    int     error_read_flip;
+    int     error_clear_flip;
+    int     counter_read_flip;
+    int     counter_clear_flip;
+    int     contexts_before;
+    longint offset;
+    bit     outcome;
+    ahb_must_write(ADDRESS_ERROR, 32'hFFFF, "ERROR");
+    ahb_expect(ADDRESS_ERROR, 32'h0, "ERROR before the collision sweeps");
+    traffic_enable = 1'b1;
+    for (int clear = 0; clear < 2; clear++)
+      for (int thread = 0; thread < 2; thread++)
+        for (int step = COLLISION_FIRST; step < COLLISION_LAST; step++) begin
+          error_collision_trial(thread, step, clear[0], offset, outcome);
+          if (clear)
+            note_outcome(error_clear, offset, outcome);
+          else
+            note_outcome(error_read, offset, outcome);
+        end
+    error_read_flip  = sweep_flip("ERROR read sweep", error_read);
+    error_clear_flip = sweep_flip("ERROR clear sweep", error_clear);
+    $display("ERROR collision: reads miss faults from dequeue offset %0d on, clears keep them from %0d on",
+             error_read_flip, error_clear_flip);
+    if (error_clear_flip > error_read_flip)
+      fail($sformatf("ERROR collision: a fault in the clear's own cycle was lost (clear flip %0d, read flip %0d)",
+                     error_clear_flip, error_read_flip));
+    else if (error_clear_flip < error_read_flip)
+      fail($sformatf("ERROR collision: the clear is not handled in the read's cycle (clear flip %0d, read flip %0d)",
+                     error_clear_flip, error_read_flip));
+
+    // Thread 0 decodes a literal tile whose results wait at the port once
+    // its context-complete word has left
+    contexts_before = contexts_done[0];
+    streams[0].switch_context(FLAG_RESTART, null);
+    for (int i = 0; i < 2 * (COLLISION_LAST - COLLISION_FIRST) + 40; i++)
+      streams[0].literal(streams[0].random.below(2));
+    streams[0].finish();
+    while (contexts_done[0] == contexts_before)
+      @(negedge core_clk);
+    result_hold[0] = 1'b1;
+    for (int clear = 0; clear < 2; clear++)
+      for (int step = COLLISION_FIRST; step < COLLISION_LAST; step++) begin
+        counter_collision_trial(step, clear[0], offset, outcome);
+        if (clear)
+          note_outcome(counter_clear, offset, outcome);
+        else
+          note_outcome(counter_read, offset, outcome);
+      end
+    result_hold[0] = 1'b0;
+    counter_read_flip  = sweep_flip("SYMBOLS0 read sweep", counter_read);
+    counter_clear_flip = sweep_flip("SYMBOLS0 clear sweep", counter_clear);
+    $display("counter collision: reads miss symbols from transfer offset %0d on, clears keep them from %0d on",
+             counter_read_flip, counter_clear_flip);
+    if (counter_clear_flip == counter_read_flip)
+      fail($sformatf("counter collision: a symbol in the clear's own cycle was counted (clear flip %0d, read flip %0d)",
+                     counter_clear_flip, counter_read_flip));
+    else if (counter_clear_flip != counter_read_flip + 1)
+      fail($sformatf("counter collision: the clear is not handled in the read's cycle (clear flip %0d, read flip %0d)",
+                     counter_clear_flip, counter_read_flip));
+    wait_all_done(100000);
+    check_streams_empty();
+  endtask
+
   task automatic run_errors();
     bit [31:0] expected_errors;
     bit [31:0] data;
@@ -2142,6 +2509,57 @@ module edec_tb;
     ahb_expect(12'h00A, 32'h1234_5678, "SCRATCH at a byte offset");
     ahb_expect(ADDRESS_ERROR, 32'h0, "ERROR after AHB faults");
     error_clear_sweep();
+    collision_sweeps();
+  endtask
+
+  // ==========================================================================
+  // Restart run
+  // ==========================================================================
+  // A restart completes without the next tile's data (interface
+  // specification, section 2.3). Every thread ends a tile, then restarts on
+  // a tile whose beats are all held, and its context-complete word must
+  // come while they are held.
+  task automatic run_restart();
+    int     contexts_before [NUM_THREADS];
+    longint start;
+    mix_t   mix;
+    power_on_reset();
+    wait_core_ready();
+    new_streams();
+    mix = av1_mix();
+    for (int t = 0; t < NUM_THREADS; t++) begin
+      start_thread(t);
+      random_symbols(t, 200, mix);
+      streams[t].finish();
+    end
+    traffic_enable = 1'b1;
+    wait_all_done(100000);
+    start = core_cycle;
+    while (!(streams[0].beats.size() == 0 && streams[1].beats.size() == 0 && streams[2].beats.size() == 0
+             && streams[3].beats.size() == 0) && core_cycle - start < 2000)
+      @(negedge core_clk);
+    for (int t = 0; t < NUM_THREADS; t++) begin
+      tile_hold[t]       = 1'b1;
+      contexts_before[t] = contexts_done[t];
+      streams[t].switch_context(FLAG_RESTART, null);
+      for (int i = 0; i < 50; i++)
+        streams[t].literal(streams[t].random.below(2));
+      streams[t].finish();
+    end
+    start = core_cycle;
+    while (core_cycle - start < 2000)
+      @(negedge core_clk);
+    for (int t = 0; t < NUM_THREADS; t++)
+      $display("thread %0d: %0d sent, %0d results, %0d context words before the restart and %0d after, %0d commands waiting",
+               t, sent[t], results[t], contexts_before[t], contexts_done[t], streams[t].commands.size());
+    for (int t = 0; t < NUM_THREADS; t++)
+      if (contexts_done[t] == contexts_before[t])
+        fail($sformatf("thread %0d: no context-complete word for a restart in 2000 cycles with the next tile's data held",
+                       t));
+    for (int t = 0; t < NUM_THREADS; t++)
+      tile_hold[t] = 1'b0;
+    wait_all_done(100000);
+    check_streams_empty();
   endtask
 
   // ==========================================================================
@@ -2191,6 +2609,7 @@ module edec_tb;
       "hazards":  run_hazards();
       "resets":   run_resets();
       "errors":   run_errors();
+      "restart":  run_restart();
       default:    fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
