@@ -1691,10 +1691,20 @@ module edec_tb;
     int        progress;
     int        handshake;
     real       offset;
+    bit [31:0] values [14];
     ahb_detune = 1.003;
     power_on_reset();
     wait_core_ready();
     ahb_must_write(ADDRESS_SCRATCH, 32'hA5C3_0F96, "SCRATCH");
+
+    // Counters from the power-on reset, before any traffic
+    read_counters(values);
+    if (values[0] == 0 || values[0] > core_cycle - core_release_edge)
+      fail($sformatf("CYCLES reads %0d %0d cycles after the power-on reset", values[0], core_cycle - core_release_edge));
+    for (int k = 1; k < 14; k++)
+      if (values[k] != 0)
+        fail($sformatf("counter at %03h reads %0d after the power-on reset with no traffic",
+                       ADDRESS_CYCLES + 4 * k, values[k]));
 
     // Core reset alone, in mid-traffic during a save
     new_streams();
