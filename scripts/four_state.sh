@@ -66,7 +66,7 @@ iverilog -g2012 -s edec_four_state_tb -o "$OUT/sim.vvp" \
 # ----------------------------------------------------------------------------
 timeout "$SIM_SECONDS" vvp -n "$OUT/sim.vvp" > "$OUT/sim.log" 2>&1
 status=$?
-grep '^FOUR_STATE' "$OUT/sim.log" | grep -v '^FOUR_STATE \(PASS\|FAIL\)$'
+grep '^FOUR_STATE' "$OUT/sim.log" | grep -v '^FOUR_STATE \(PASS\|FAIL\)$' | grep -v '^FOUR_STATE unknown flop '
 [ $status -eq 124 ] && fail "timeout after $SIM_SECONDS s"
 [ $status -eq 0 ]   || fail "simulator exit $status"
 known=$(grep -c '^FOUR_STATE .* known '    "$OUT/sim.log")
@@ -74,4 +74,8 @@ unknown=$(grep -c '^FOUR_STATE .* UNKNOWN '  "$OUT/sim.log")
 not_low=$(grep -c '^FOUR_STATE .* NOT LOW '  "$OUT/sim.log")
 tail -n 3 "$OUT/sim.log" | grep -q '^FOUR_STATE PASS$' \
   || fail "$unknown control outputs unknown, $not_low scan controls not low, $(basename "$NETLIST")"
+
+# Every flop left unknown must be one of the explained registers
+python3 "$TESTS/unknown_flops.py" --log "$OUT/sim.log" --explained "$TESTS/unknown_flops.txt" \
+  || fail "unknown flops beyond the explained list, $(basename "$NETLIST")"
 echo "FOUR_STATE PASS $known control outputs known, $(basename "$NETLIST")"

@@ -268,7 +268,10 @@ def flop_model(ff_names, ff, census):
             "",
             f"  initial {census}.flops = {census}.flops + 1;",
             f"  always @({census}.census)",
-            f"    if ($isunknown({state})) {census}.unknown_flops = {census}.unknown_flops + 1;",
+            f"    if ($isunknown({state})) begin",
+            f"      {census}.unknown_flops = {census}.unknown_flops + 1;",
+            '      $display("FOUR_STATE unknown flop %m");',
+            "    end",
         ]
     return lines
 

@@ -6,7 +6,7 @@
 FOUR_STATE_NETLIST      ?= $(FLOW_BUILD)/1_synth.v
 FOUR_STATE_NEGATIVE_OUT ?= $(FLOW_ROOT)/build/four_state/negative
 
-.PHONY: four-state four-state-negative
+.PHONY: four-state four-state-negative four-state-list-negative
 
 four-state:
 	NETLIST=$(abspath $(FOUR_STATE_NETLIST)) $(FLOW_ROOT)/scripts/four_state.sh
@@ -26,4 +26,14 @@ four-state-negative:
 	  echo "FOUR_STATE_NEGATIVE PASS closed gate leaves cmd0_ready unknown"; \
 	else \
 	  echo "FOUR_STATE_NEGATIVE FAIL closed gate not caught"; exit 1; \
+	fi
+
+# A census with one flop outside the explained list must fail the list check
+four-state-list-negative:
+	@if python3 $(FLOW_ROOT)/tests/four_state/unknown_flops.py \
+	    --log $(FLOW_ROOT)/tests/cases/four_state_unexplained.log \
+	    --explained $(FLOW_ROOT)/tests/four_state/unknown_flops.txt; then \
+	  echo "FOUR_STATE_LIST_NEGATIVE FAIL unexplained flop not caught"; exit 1; \
+	else \
+	  echo "FOUR_STATE_LIST_NEGATIVE PASS unexplained flop caught"; \
 	fi
