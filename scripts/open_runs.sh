@@ -30,16 +30,17 @@ command -v verilator > /dev/null || fail "no verilator"
 rm -rf "$OUT"
 mkdir -p "$OUT"
 
-mapfile -t RTL_FILES < <(cd "$ROOT" && python3 -c \
-  'import json; print("\n".join(json.load(open("design.json"))["files"]))')
-mapfile -t BENCH_FILES < <(cd "$ROOT" && python3 -c \
-  'import json; print("\n".join(json.load(open("design.json"))["bench"]["files"]))')
-[ ${#RTL_FILES[@]} -gt 0 ] && [ ${#BENCH_FILES[@]} -gt 0 ] || fail "no sources in design.json"
-RTL_FILES=("${RTL_FILES[@]/#/$ROOT/}")
-BENCH_FILES=("${BENCH_FILES[@]/#/$ROOT/}")
+# RTL files first, then the bench's, as design.json lists them
+mapfile -t SOURCES < <(cd "$ROOT" && python3 -c '
+import json
+design = json.load(open("design.json"))
+for name in design["files"] + design["bench"]["files"]:
+    print(name)')
+[ ${#SOURCES[@]} -gt 2 ] || fail "no sources in design.json"
+SOURCES=("${SOURCES[@]/#/$ROOT/}")
 
 python3 "$ROOT/tests/gate_sim/verilator_models.py" \
-  --sources     "${RTL_FILES[@]}" \
+  --sources     "${SOURCES[@]}" \
   --liberty-dir "$LIBERTY" \
   --cells-out   "$OUT/cells.v" \
   > "$OUT/models.log" 2>&1 \
@@ -50,7 +51,7 @@ verilator --binary --timing --timescale 1ns/1ps \
   --x-initial unique --x-assign unique --top-module edec_tb \
   -j "$JOBS" --build-jobs "$JOBS" -CFLAGS -O1 \
   --Mdir "$OUT/obj" -o bench \
-  "$SRAM_MODEL" "$OUT/cells.v" "${RTL_FILES[@]}" "${BENCH_FILES[@]}" \
+  "$SRAM_MODEL" "$OUT/cells.v" "${SOURCES[@]}" \
   > "$OUT/build.log" 2>&1 \
   || { tail -20 "$OUT/build.log"; fail "build"; }
 
