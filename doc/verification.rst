@@ -67,13 +67,14 @@ The runs and what each checks are given in the following table.
        by conflicts. Symbols on different slots of one row. One row across a
        context command. Both lanes reading one bank. Save and restore against
        in-flight writes of other threads. One thread's tile data stalled
-       while the others decode, and a switch of one thread while its partner
-       decodes. Overlapping switches on both lanes with a context command
-       behind queued symbols, checking ``sr_save_thread`` and
-       ``sr_rest_thread``. ``sr_save_ready`` held low while restore beats are
-       offered. The next tile's beats queued before the context command. A
-       tile-data source with a lag of two cycles.
-     -
+       while the others decode, in mixed traffic and as the exact stall of
+       section 1.4, and a switch of one thread while its partner decodes.
+       Overlapping switches on both lanes with a context command behind
+       queued symbols, checking ``sr_save_thread`` and ``sr_rest_thread``.
+       ``sr_save_ready`` held low while restore beats are offered. The next
+       tile's beats queued before the context command. A tile-data source
+       with a lag of two cycles.
+     - Results of each thread in the stall window
    * - resets
      - Each domain's reset alone in mid-traffic, and both together, at the
        minimum length of the interface specification, section 10.5, from a
@@ -81,18 +82,167 @@ The runs and what each checks are given in the following table.
        reset ends. An AHB read in flight when the core reset asserts. An AHB
        reset during a core-side write and a core reset during a core-side
        read, in each cycle of the handshake. Results, saved sets and register
-       values after each reset.
+       values after each reset. Every counter after the power-on reset and
+       before any traffic.
      -
    * - errors
      - Every error code on adaptive, fixed and literal commands, the lowest
        code of a command with several faults, the unchanged state of the
        thread after an error, the ``ERROR`` bits and their clearing, and the
        AHB ERROR response to an unmapped address, a write to a read-only
-       register and a size other than a word.
-     -
+       register and a size other than a word. An ``ERROR`` event and a
+       counter event in the core cycle of their clear (section 1.3).
+     - The offsets at which reads and clears change outcome
 
 The runs with random traffic are repeated with different seeds as long as the
 total stays within the limits above.
+
+1.3 Events in the core cycle of their clear
+-------------------------------------------
+
+The interface specification, section 8, keeps an ``ERROR`` bit set when its
+error meets a write of one to it, and leaves a counter at 0 when its event
+meets a counter clear. The ports do not show the core cycle in which a
+register access is handled, so the errors run finds it with pairs of sweeps.
+
+Every trial starts at the same phase of both clocks, since 8 core periods
+make 5 AHB periods, and starts its AHB transfer 24 core cycles later. The
+core therefore handles the access in the same core cycle of every trial.
+Only the event moves, one core cycle a step, over 40 steps. A read sweep
+finds the first event offset that the read no longer sees, which is the
+event of the read's own cycle. A clear sweep finds the first offset that
+outlives the clear. Each sweep must change its outcome once, with a trial at
+every offset on both sides.
+
+The ``ERROR`` event is a size fault of thread 0 or thread 1 of lane 0. Its
+offset is its dequeue edge, taken from its accept edge and the thread's
+phase as in the interface specification, section 7.2, and the two threads
+give both parities. The counter event is one symbol transfer on lane 0,
+whose results wait at the port until the bench opens ``sym0_ready`` for one
+chosen edge, against a read of ``SYMBOLS0`` or a clear. The specified
+outcomes give the spacings in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Register
+     - Clear flip less read flip, as specified
+     - Seen, seeds 1 and 2
+   * - ``ERROR``
+     - 0, an error of the clear's cycle is kept
+     - read flip 21, clear flip 21
+   * - ``SYMBOLS0``
+     - 1, an event of the clear's cycle is not counted
+     - read flip 28, clear flip 29
+
+The check takes a read and a clear of one trial as handled in one core
+cycle, which the interface specification does not state. The two registers
+confirm it together, since no other handshake offset gives spacings of 0 and
+1 with outcomes that each register can have. A scratch copy of the RTL in
+which the clear wins on ``ERROR`` and a clear counts the event of its cycle
+failed both checks, with spacings of 1 and 0. The older ``ERROR`` sweep of
+the same run, which checks only that the outcome changes once, passed on that
+copy. The counter clear with freeze while both result ports transfer in every
+cycle, and while switches count, also failed on it.
+
+1.4 Exact tile-data stall
+-------------------------
+
+The hazards run holds one thread's tile data twice. In mixed traffic the
+parser goes on sending the held thread's commands, its queue fills and the
+shared command port holds back its partner, as the interface specification,
+section 8, allows. That stall therefore only checks that some other thread
+decodes at least 200 symbols in 3,000 cycles.
+
+The exact stall takes every random stall, gap and conflict away. Thread 1
+starts a tile of which the source sends two beats and holds the rest. The
+parser keeps one command of thread 1 outstanding at a time, so its waiting
+command never holds the port. Threads 0, 2 and 3 decode literals and fixed
+symbols on banks of their own lane, so no read meets another lane's read
+and no write is made. Once thread 1 has used up its two beats, taken as
+100 cycles without a result while a command is outstanding, a window of
+1,000 cycles opens. In it every result of threads 0, 2 and 3 must come
+exactly two edges after that thread's previous one, which is the rate of the
+interface specification, section 7.2, and thread 1 must return none. The
+source then sends the rest of thread 1's tile and the parser stops holding
+its commands. After 100 cycles a window of 500 cycles opens, in which all
+four threads must keep that rate. In all four seeds each of threads 0, 2 and
+3 returned 500 results in the first window and each thread 250 in the second.
+A scratch copy of the RTL in which a thread waits whenever either thread of
+its lane lacks bits failed the exact stall, with no result of thread 0 in the
+window. The mixed-traffic stall passed on that copy, with progress of 0, 186,
+0 and 1,237 symbols on the four threads.
+
+The interface specification does not give the size of a thread's command
+queue, so the check assumes only that it holds one command. It does not
+bound the time from the release to thread 1's next result, which the
+specification does not fix either (13 cycles in all four seeds). The bit FIFO
+of the RTL reports ready from 75 bits held until the ``td_tlast`` beat is
+taken, so a thread waits with bits that its next symbol may not need. The
+specification, section 5.3, speaks only of a symbol that needs bits the FIFO
+does not hold. This is not tested, and stands as an open question on the RTL.
+
+1.5 Open runs
+-------------
+
+A run that checks a clause the frozen RTL misses stays out of the signoff
+list, whose runs must all pass for the mutants. ``scripts/open_runs.sh``
+(``make open-runs``) builds the RTL bench with Verilator and runs them. It
+fails while any of them fails, and is listed as ``open_runs`` in
+``signoff/pending``.
+
+The run ``+test=restart`` ends a tile on all four threads and restarts each
+on a tile whose beats are all held. The interface specification, section
+2.3, says that the context-complete word does not wait for the next tile's
+data. The RTL initializes the decoder from the first bits of the new tile
+before it returns the word, so no word came in 2,000 cycles and the run
+fails. Once the beats are sent, every result is correct. A source that sends
+the next tile only after the context-complete word would deadlock the thread.
+
+1.6 Surviving mutants
+---------------------
+
+``signoff`` draws 30 mutants over all modules and 20 in control logic. Four
+of them survived at commit 991852d and replaced none, as no proof finished
+on the flat block. Each changes no port in any cycle, for the reasons in the
+following table, so no test can catch it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Why no port can see it
+   * - 17
+     - Reset value of bit 59 of the engine's return register (``g_return[2]``)
+       inverted
+     - The return register differs only while the core is in reset. Reset
+       opens the clock gates of the engine's row buffer, so its rows take bit
+       59 set, where the RTL clears them. A save beat is sent only from a row
+       that a read has written since the reset, because the buffer's write
+       and send pointers both reset to row 0 and a beat is counted only when
+       its row is written. No lane reads this register.
+   * - 97
+     - Reset of ``queue_bank`` in lane 0's command queue lost
+     - An entry is read at the head only while the queue holds it, after the
+       write that filled it. The head's bank leaves the lane in the read
+       request register, which the bank arbiter and the column stations use
+       only with its valid, and enters the history only on a dequeue.
+   * - 102
+     - Reset of the engine's ``write_request_bank`` lost
+     - The restore write request is valid only during a restore, and each
+       switch the engine accepts sets the bank to 0 before its first restore
+       write. The arbiter uses the bank only with the valid, which keeps its
+       reset.
+   * - 109
+     - ``stage_valid[1]`` stuck at 1 in lane 0's ``retry``
+     - ``retry`` is ``stage_valid[1] && stage_read[1] && !stage_granted``.
+       ``stage_read[0]`` is loaded high only with ``stage_valid[0]`` high, both
+       on a dequeue and on a retry, both reset to 0, and ``stage_read[1]`` and
+       ``stage_valid[1]`` copy them, so ``stage_read[1]`` implies
+       ``stage_valid[1]``.
 
 
 2 Project scripts
@@ -127,8 +277,12 @@ following table with the bad input on which each was seen to fail.
      - the placed database without a tree, a tightened lead limit
    * - ``scripts/four_state.sh`` (``four-state``)
      - A short Icarus simulation in which no control output is unknown after
-       reset (design review finding R7).
+       reset (design review finding R7), and every flop still unknown
+       belongs to a register of ``tests/four_state/unknown_flops.txt``,
+       within its width (section 2.1).
      - a control register moved behind a closed clock gate
+       (``four-state-negative``), a census with one command queue flop
+       added (``four-state-list-negative``)
    * - ``scripts/scan_shift.sh`` (``scan-shift``)
      - The eight chains traced in the netlist, balanced to within one flop
        and holding every scan flop once, and two patterns shifted through
@@ -139,11 +293,68 @@ following table with the bad input on which each was seen to fail.
      - The latency run on the RTL and on the routed netlist, whose read
        latencies must agree bank by bank at 5 cycles.
      - a missing netlist, a station register with its clock pin tied low
+   * - ``scripts/open_runs.sh`` (``open-runs``)
+     - The bench runs that the frozen RTL fails (section 1.5).
+     - fails now, on the RTL
 
 The shift simulation runs in Verilator with two-state models, so it finds
 broken or misordered chains but not unknowns, and shift timing is left to
 static timing. The latency check sees a fault elsewhere in the netlist as a
 failing bench, not as a different latency.
+
+2.1 Flops unknown after reset
+-----------------------------
+
+The four-state run holds both resets for 16 AHB cycles, releases them, idles
+32 core cycles with every input quiet and then samples the control outputs
+for 32 core cycles. Each flop still unknown then prints its instance, and
+``tests/four_state/unknown_flops.py`` groups the instances by register. On
+the synthesized netlist of run full-17, 310 of 24,475 flops stay unknown, in
+the registers of the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 58
+
+   * - Register
+     - Bits
+     - Why unknown, and why no control output depends on it
+   * - ``u_registers.u_core.counter_reg``
+     - 256 of 448
+     - The counters have a synchronous reset, which synthesis merged into
+       the increment logic. That logic reconverges on the flop's own output,
+       so the simulator keeps X where either value of the flop gives 0.
+       Counters feed only the register read multiplexer. The resets run reads
+       every counter as reset after a random power-on state of the RTL. The
+       netlists have not yet run that check in gatesim.
+   * - ``u_registers.u_core.response_data_reg``
+     - 32
+     - No reset by design. Loaded on a register access and read only into
+       ``ahb_hrdata`` on the acknowledge.
+   * - ``u_registers.u_slave.request_data_reg``
+     - 16
+     - No reset by design (interface specification, section 10.2). Loaded
+       only while both ends of the handshake are idle, and used by the core
+       only on an access.
+   * - ``u_registers.u_slave.request_index_reg``
+     - 5
+     - As ``request_data_reg``
+   * - ``u_registers.u_slave.request_write_reg``
+     - 1
+     - As ``request_data_reg``
+
+The resets run reads every counter after the power-on reset, before
+any traffic. CYCLES must be above 0 and at most the cycles since the release,
+and the other counters 0. A scratch copy whose counters lost their reset
+failed it from the random start of seed 1.
+
+The check fails when a flop outside these registers is unknown or a register
+has more unknown bits than its width. A data register whose flops were
+unknown would show there. The SRAM outputs are not flops and are not
+counted. That no control output depends on the listed flops is checked only
+in the simulated window, with no traffic and no register access. No
+structural check of their fan-out was made, since decoded data reaches
+``td_tready`` through the bit FIFOs by design.
 
 
 3 Sign-off
@@ -181,9 +392,15 @@ run, and the runs are recorded in the run table.
      - signoff coverage, commit 991852d
    * - Mutants
      - 29 of 30 caught, and 17 of 20 in control logic. The survivors 17, 97,
-       102 and 109 are argued equivalent at the ports by the bench's writer
-       and stay listed.
+       102 and 109 are equivalent at the ports (section 1.6).
      - signoff mutants, commit 991852d
+   * - Testbench, coverage and mutants with the tests of sections 1.3 to 1.5
+     - Bench 15 of 15 items pass, 14.2 s of simulation. Coverage 100% of
+       946 lines and 416 branches. Mutants 29 of 30 and 17 of 20, with the
+       same four survivors. SIGNOFF PARTIAL, as the run left the other
+       checks out.
+     - signoff run of lock, design, bench, mutants and coverage (4 jobs) at
+       commit 87643c8
    * - Gate-level bench
      - Every run passes on the synthesized and the clock-tree netlist.
      - signoff gatesim on full-14b's clock-tree database (draft)
@@ -210,12 +427,23 @@ run, and the runs are recorded in the run table.
      - Every control output is known after reset. 253 of 24,694 flip-flops
        stay unknown after reset and are not yet explained.
      - four-state on the synthesized netlist and full-14's clock-tree netlist
+   * - Four-state simulation with the flop list
+     - Every control output is known after reset. 310 of 24,475 flops stay
+       unknown, all in the five registers of section 2.1, on both netlists.
+     - four-state on full-17's synthesized and routed netlists
+   * - Open runs
+     - ``+test=restart`` fails (section 1.5).
+     - open-runs at commit e011db5
 
-Nothing has been run on a routed netlist, because no pass has been routed.
-The bench does not test an ``ERROR`` event and its clear in one cycle, which
-the ports cannot place, and checks the switching-cycle counters only as a
-lower bound. Reading the RTL, the bench's writer found that a thread shows
+The own checks of run full-17's routed netlist are recorded in
+runs/signoff-run.rst. The bench checks the switching-cycle counters only as
+a lower bound. Reading the RTL, the bench's writer found that a thread shows
 as switching from when its context command reaches the head of its queue,
 and stops about eight cycles before its completion word, where the
 interface specification counts from the command leaving the queue to the
-word. This is not tested and stands as an open question on the RTL.
+word. This is not tested and stands as an open question on the RTL, as does
+the bit FIFO's wait at fewer than 75 bits (section 1.4).
+
+Not run for this plan: gatesim with the new checks, the four-state run with
+traffic or register accesses, and a structural fan-out check of the unknown
+flops.

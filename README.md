@@ -89,9 +89,12 @@ as `make eco`. The clock tree misses its insertion delay and skew targets
 after three attempts (runs/routing.rst). In full-17 every bank kept its
 clock lead after the tree's repair (51.4 to 84.2 ps at FF), where bank 7 of full-16
 had 25.6 ps. The cell count is 2.8 times the planned 50,000. The four
-surviving mutants are argued equivalent in the bench's notes, and the
-bench cannot place an `ERROR` event and its clear in one cycle from the
-ports.
+surviving mutants are argued equivalent in doc/verification.rst, section
+1.6. The bench places an `ERROR` event and a counter event in the core
+cycle of their clear and finds the specified outcomes (section 1.3). A
+bench run of a restart whose next tile has no data yet fails on the frozen
+RTL, which waits for that data before its context-complete word, and is
+listed as `open_runs` (section 1.5).
 
 ## Tools
 
