@@ -444,6 +444,8 @@ interface specification counts from the command leaving the queue to the
 word. This is not tested and stands as an open question on the RTL, as does
 the bit FIFO's wait at fewer than 75 bits (section 1.4).
 
-Not run for this plan: gatesim with the new checks, the four-state run with
+Not run for this plan: gatesim with the new checks, which was started on
+full-17's netlists and stopped after a minute because the machine had less
+than 8 GB of memory free beside a detailed route, the four-state run with
 traffic or register accesses, and a structural fan-out check of the unknown
 flops.
