@@ -170,27 +170,10 @@ $(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/6_final.def $(FLOW_BUILD)/klayout.lyt
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-HANDOFF        := $(FLOW_BUILD)/handoff
-HANDOFF_COPIES := edec.gds edec.v edec.spef edec_func.sdc edec_shift.sdc
-
-views: $(HANDOFF)/edec.lef $(HANDOFF)/edec_ss.lib $(HANDOFF)/edec_ff.lib $(addprefix $(HANDOFF)/,$(HANDOFF_COPIES))
-
-$(HANDOFF)/edec.lef: $(FLOW_BUILD)/6_final.odb $(FLOW_SCRIPTS)/abstract.tcl $(FLOW_COMMON)
-	$(call openroad_stage,7_abstract,abstract.tcl)
-
-# One session for each corner, named ss or ff
-$(HANDOFF)/edec_%.lib: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/6_final.spef $(FLOW_SCRIPTS)/timing_model.tcl $(FUNC_SDC) $(FLOW_COMMON)
-	TIMING_MODEL_CORNER=$* $(call openroad_stage,7_timing_model_$*,timing_model.tcl)
-
-$(HANDOFF)/edec.gds:       $(FLOW_BUILD)/6_final.gds
-$(HANDOFF)/edec.v:         $(FLOW_BUILD)/6_final.v
-$(HANDOFF)/edec.spef:      $(FLOW_BUILD)/6_final.spef
-$(HANDOFF)/edec_func.sdc:  $(FUNC_SDC)
-$(HANDOFF)/edec_shift.sdc: $(FLOW_ROOT)/constraints/edec_shift.sdc
-
-$(addprefix $(HANDOFF)/,$(HANDOFF_COPIES)):
-	@mkdir -p $(HANDOFF)
-	cp $< $@
+# The views are made by a make of their own, which knows no rule of the flow,
+# so a stamp that differs here never starts the flow again.
+views:
+	$(MAKE) -f $(FLOW_SCRIPTS)/views.mk views FLOW_BUILD=$(FLOW_BUILD)
 
 # ----------------------------------------------------------------------------
 # Checks and estimates on the placed design

@@ -57,10 +57,53 @@ report_worst_slack -max
 report_worst_slack -min
 
 # ----------------------------------------------------------------------------
+# Mean clock arrival
+# ----------------------------------------------------------------------------
+# Port budgets count from the mean arrival at the registers, which the chip
+# top must balance. It is taken here without the port's driving cell, from
+# the block's clock pin.
+set mean_arrival [dict create]
+foreach clock [all_clocks] {
+  set name [get_name $clock]
+  dict set mean_arrival $name [format %.1f [mean_clock_arrival $name]]
+  puts "timing model: $name mean arrival [dict get $mean_arrival $name] ps at $process"
+}
+
+# ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
 set handoff_dir $build_dir/handoff
 set model_name  ${design_name}_[string tolower $process]
+set model_file  $handoff_dir/$model_name.lib
 file mkdir $handoff_dir
-write_timing_model -library_name $model_name -cell_name $design_name $handoff_dir/$model_name.lib
-puts "timing model: wrote $handoff_dir/$model_name.lib"
+write_timing_model -library_name $model_name -cell_name $design_name $model_file.raw
+
+# The mean arrival is stated in the library's comment and as an attribute of
+# each clock pin.
+set handle [open $model_file.raw]
+set model [read $handle]
+close $handle
+file delete $model_file.raw
+
+set arrival_text {}
+dict for {name value} $mean_arrival {
+  lappend arrival_text "$name $value ps"
+}
+set comment "$design_name at $process. Port budgets count from the mean clock arrival at the registers, from the clock pin: [join $arrival_text {, }]. The chip top balances these insertion delays."
+set statement "\n  comment : \"$comment\";\n  define (mean_clock_arrival, pin, float);\n"
+if {![regsub -- {\n  comment\s*:\s*"[^"]*";\n} $model [string map {\\ \\\\ & \\&} $statement] model]} {
+  error "timing model: no library comment in the written model"
+}
+dict for {name value} $mean_arrival {
+  set pin_start "\n    pin(\"$name\") \{\n      direction : input;\n"
+  set position [string first $pin_start $model]
+  if {$position < 0} {
+    error "timing model: no clock pin $name in the written model"
+  }
+  set split [expr {$position + [string length $pin_start]}]
+  set model "[string range $model 0 [expr {$split - 1}]]      mean_clock_arrival : $value;\n[string range $model $split end]"
+}
+set handle [open $model_file w]
+puts -nonewline $handle $model
+close $handle
+puts "timing model: wrote $model_file"
