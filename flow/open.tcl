@@ -21,7 +21,8 @@ proc open_stage {file {corners SS}} {
     read_db $file
   }
 
-  # Stages from the clock tree on repair setup at SS and hold at FF.
+  # Stages from the clock tree on repair setup at SS and hold at FF. A
+  # single corner name (SS, TT or FF) reads that corner alone.
   if {$corners eq "slow fast"} {
     define_corners slow fast
     foreach {corner process} {slow SS fast FF} {
@@ -31,7 +32,7 @@ proc open_stage {file {corners SS}} {
       read_liberty -corner $corner $sram_liberty
     }
   } else {
-    foreach liberty [cell_liberties SS] {
+    foreach liberty [cell_liberties $corners] {
       read_liberty $liberty
     }
     read_liberty $sram_liberty

@@ -43,3 +43,28 @@ check-layout:
 
 check-clock-tree:
 	$(call check_run,check_clock_tree,CHECK_CLOCK_TREE)
+
+# ----------------------------------------------------------------------------
+# Path classes
+# ----------------------------------------------------------------------------
+# Failing endpoints by path class at one corner. CHECK_SPEF names that
+# corner's extraction, or PATHS_PARASITICS=global_route estimates them from
+# the global route of CHECK_DATABASE. PATHS_STRICT=1 fails on an endpoint
+# that no class takes.
+PATHS_CORNER     ?= SS
+PATHS_PARASITICS ?= spef
+PATHS_STRICT     ?= 0
+PATHS_WORST      ?=
+PATHS_ENDPOINTS  ?=
+PATHS_RULES      ?=
+
+.PHONY: path-classes
+
+path-classes: export PATHS_CORNER     := $(PATHS_CORNER)
+path-classes: export PATHS_PARASITICS := $(PATHS_PARASITICS)
+path-classes: export PATHS_STRICT     := $(PATHS_STRICT)
+path-classes: export PATHS_WORST      := $(PATHS_WORST)
+path-classes: export PATHS_ENDPOINTS  := $(if $(PATHS_ENDPOINTS),$(abspath $(PATHS_ENDPOINTS)))
+path-classes: export PATHS_RULES      := $(if $(PATHS_RULES),$(abspath $(PATHS_RULES)))
+path-classes:
+	$(call check_run,path_classes,PATH_CLASSES)
