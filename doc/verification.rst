@@ -139,6 +139,14 @@ following table with the bad input on which each was seen to fail.
      - The latency run on the RTL and on the routed netlist, whose read
        latencies must agree bank by bank at 5 cycles.
      - a missing netlist, a station register with its clock pin tied low
+   * - ``scripts/path_classes.tcl`` (``path-classes``)
+     - A report rather than a target. It times one corner of a database
+       under the functional constraints, with a SPEF or a global route
+       estimate, and sorts the failing endpoints into path classes with the
+       anatomy of each class's worst path. With ``PATHS_STRICT=1`` an
+       endpoint that no class takes fails it.
+     - a missing database, a missing SPEF, a strict run with the lane rules
+       of ``tests/cases/path_classes_lanes_only.rules`` alone
 
 The shift simulation runs in Verilator with two-state models, so it finds
 broken or misordered chains but not unknowns, and shift timing is left to

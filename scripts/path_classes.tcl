@@ -66,10 +66,13 @@ puts "PATH_CLASSES $check at $corner with [expr {$parasitics eq "spef" ? "SPEF $
 # Classes
 # ----------------------------------------------------------------------------
 # The first rule whose pattern matches the startpoint or endpoint names the
-# class, so the reset and port rules come before the unit rules.
+# class, so the reset, port and scan rules come before the unit rules. The
+# SDFH hold check on SI has no SE condition, so functional mode times the
+# scan links for hold.
 set class_rules {
   reset    start {u_core_reset_sync.* u_ahb_reset_sync.* *.u_core_reset_sync.* *.u_ahb_reset_sync.* core_rst_n ahb_rst_n}
   ports    port  {}
+  scan     end   {*/SI}
   write    end   {g_station*.u_station.bank_write_* g_station*.u_station.bank_address* g_lane*.history.write_* g_lane*.history.queue_*}
   forward  end   {g_lane*.history.*}
   forward  start {g_lane*.history.entry_*}
@@ -101,6 +104,7 @@ set class_names {
   read     "read-data select"
   reset    "reset distribution"
   ports    "ports"
+  scan     "scan links"
   other    "other"
 }
 
