@@ -261,12 +261,22 @@ proc anatomy {path_end} {
     worst_wire_ps $worst_wire_ps worst_wire_at $worst_wire_at]
 }
 
+# The clock share is the skew's cost to the check, so it counts only where
+# the capture clock is early for setup or late for hold.
 proc dominant {anatomy} {
   set logic_ps [expr {[dict get $anatomy cell_ps] - [dict get $anatomy buffer_ps]}]
+  set clock_ps 0.0
+  set launch  [dict get $anatomy launch_ps]
+  set capture [dict get $anatomy capture_ps]
+  if {$launch ne "" && $capture ne ""} {
+    set skew [expr {$capture - $launch}]
+    set clock_ps [expr {$::check eq "setup" ? -$skew : $skew}]
+  }
   set shares [list \
     buffers [dict get $anatomy buffer_ps] \
     wires   [dict get $anatomy wire_ps] \
-    logic   $logic_ps]
+    logic   $logic_ps \
+    clock   $clock_ps]
   set largest buffers
   foreach {part value} $shares {
     if {$value > [dict get $shares $largest]} {
@@ -283,6 +293,9 @@ proc dominant {anatomy} {
     }
     logic {
       return [format "logic cone of %d levels" [dict get $anatomy levels]]
+    }
+    clock {
+      return [format "clock skew, %.1f ps against the check" $clock_ps]
     }
   }
 }
