@@ -285,7 +285,7 @@ proc dominant {anatomy} {
   }
   switch $largest {
     buffers {
-      return [format "buffers, %d stages of which %d BUFx2" \
+      return [format "%d buffer stages, %d of them BUFx2" \
         [dict get $anatomy buffers] [dict get $anatomy small_buffers]]
     }
     wires {
