@@ -1,6 +1,6 @@
 # ============================================================================
 # checks.mk
-# Layout and clock tree checks of the routed edec
+# Layout, clock tree and timing path checks of the routed edec
 # ============================================================================
 
 SHELL          := /bin/bash
