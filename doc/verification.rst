@@ -296,6 +296,14 @@ following table with the bad input on which each was seen to fail.
    * - ``scripts/open_runs.sh`` (``open-runs``)
      - The bench runs that the frozen RTL fails (section 1.5).
      - fails now, on the RTL
+   * - ``scripts/path_classes.tcl`` (``path-classes``)
+     - A report rather than a target. It times one corner of a database
+       under the functional constraints, with a SPEF or a global route
+       estimate, and sorts the failing endpoints into path classes with the
+       anatomy of each class's worst path. With ``PATHS_STRICT=1`` an
+       endpoint that no class takes fails it.
+     - a missing database, a missing SPEF, a strict run with the lane rules
+       of ``tests/cases/path_classes_lanes_only.rules`` alone
 
 The shift simulation runs in Verilator with two-state models, so it finds
 broken or misordered chains but not unknowns, and shift timing is left to
