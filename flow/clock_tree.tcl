@@ -26,11 +26,15 @@ foreach bank [sram_instances] {
 # ----------------------------------------------------------------------------
 # Buffers take the first threshold voltage. Wire estimates are on M5. The
 # builder's dummy loads are left out, since with two corners it finds no
-# layout for them (CTS-0118).
+# layout for them (CTS-0118). Leaf clusters are kept to 20 registers within
+# 30 um, because the 256 registers behind one history slot gate spread over
+# about 175 by 75 um among those of the other slots. Clusters of 30 within
+# 50 um spanned up to 99 um there and reached 90 ps of clock slew at TT
+# after routing (run full-17).
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer      BUFx16f_ASAP7_75t_L
-set clock_cluster_size     30
-set clock_cluster_diameter 50
+set clock_cluster_size     20
+set clock_cluster_diameter 30
 clock_tree_synthesis \
   -buf_list                     $clock_buffers \
   -root_buf                     $clock_root_buffer \
@@ -128,10 +132,9 @@ proc station_registers {bank} {
   return [lsort -unique $found]
 }
 
-# Clock nets from a register's leaf net up to the root
-proc clock_branch {register} {
+# Clock nets from a leaf net up to the root
+proc clock_branch_of_net {net} {
   set nets {}
-  set net [[$register findITerm CLK] getNet]
   while {$net ne "NULL" && [llength $nets] < 32} {
     lappend nets $net
     set driver [driver_iterm $net]
@@ -148,6 +151,10 @@ proc clock_branch {register} {
     set net $next
   }
   return $nets
+}
+
+proc clock_branch {register} {
+  return [clock_branch_of_net [[$register findITerm CLK] getNet]]
 }
 
 proc mean_register_arrival {registers corner} {
@@ -214,6 +221,70 @@ for {set round 0} {$round < 12} {incr round} {
   insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins clkbuf_0_core_clk/A] \
     -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
 }
+
+# ----------------------------------------------------------------------------
+# Registers on branch nets
+# ----------------------------------------------------------------------------
+# The builder hangs a few registers straight on a branch buffer, whose net
+# then runs over 100 um to them (129.7 ps of slew at TT in run full-17).
+# Each is moved to the nearest leaf buffer under the same clock gate.
+proc first_gate {net} {
+  set branch [clock_branch_of_net $net]
+  set root   [[lindex $branch end] getName]
+  foreach upper $branch {
+    set driver [driver_iterm $upper]
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return "[[$driver getInst] getName] $root"
+    }
+  }
+  return "- $root"
+}
+
+set leaf_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  dict lappend leaf_buffers [first_gate $output] $inst
+}
+set stray_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set driver [driver_iterm $net]
+  if {$driver eq "" || [string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+  set has_buffer 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst isBlock]} continue
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" \
+        && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    } else {
+      set has_buffer 1
+    }
+  }
+  if {!$has_buffer || [llength $registers] == 0} continue
+  set gate [first_gate $net]
+  if {![dict exists $leaf_buffers $gate]} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach leaf [dict get $leaf_buffers $gate] {
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best    $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr stray_count
+  }
+}
+puts "clock tree: $stray_count registers moved from branch nets to leaf buffers"
 
 # ----------------------------------------------------------------------------
 # SRAM clock lead
