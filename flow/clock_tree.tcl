@@ -26,11 +26,15 @@ foreach bank [sram_instances] {
 # ----------------------------------------------------------------------------
 # Buffers take the first threshold voltage. Wire estimates are on M5. The
 # builder's dummy loads are left out, since with two corners it finds no
-# layout for them (CTS-0118).
+# layout for them (CTS-0118). Leaf clusters are kept to 20 registers within
+# 30 um, because the 256 registers behind one history slot gate spread over
+# about 175 by 75 um among those of the other slots. Clusters of 30 within
+# 50 um spanned up to 99 um there and reached 90 ps of clock slew at TT
+# after routing (run full-17).
 set clock_buffers          {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer      BUFx16f_ASAP7_75t_L
-set clock_cluster_size     30
-set clock_cluster_diameter 50
+set clock_cluster_size     20
+set clock_cluster_diameter 30
 clock_tree_synthesis \
   -buf_list                     $clock_buffers \
   -root_buf                     $clock_root_buffer \
@@ -128,10 +132,9 @@ proc station_registers {bank} {
   return [lsort -unique $found]
 }
 
-# Clock nets from a register's leaf net up to the root
-proc clock_branch {register} {
+# Clock nets from a leaf net up to the root
+proc clock_branch_of_net {net} {
   set nets {}
-  set net [[$register findITerm CLK] getNet]
   while {$net ne "NULL" && [llength $nets] < 32} {
     lappend nets $net
     set driver [driver_iterm $net]
@@ -148,6 +151,10 @@ proc clock_branch {register} {
     set net $next
   }
   return $nets
+}
+
+proc clock_branch {register} {
+  return [clock_branch_of_net [[$register findITerm CLK] getNet]]
 }
 
 proc mean_register_arrival {registers corner} {
@@ -214,6 +221,133 @@ for {set round 0} {$round < 12} {incr round} {
   insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins clkbuf_0_core_clk/A] \
     -buffer_name clock_balance_$balance_count -net_name clock_balance_net_$balance_count
 }
+
+# ----------------------------------------------------------------------------
+# Registers on branch nets
+# ----------------------------------------------------------------------------
+# The builder hangs a few registers straight on a branch buffer, whose net
+# then runs over 100 um to them (129.7 ps of slew at TT in run full-17).
+# Each is moved to the nearest leaf buffer under the same clock gate.
+proc first_gate {net} {
+  set branch [clock_branch_of_net $net]
+  set root   [[lindex $branch end] getName]
+  foreach upper $branch {
+    set driver [driver_iterm $upper]
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      return "[[$driver getInst] getName] $root"
+    }
+  }
+  return "- $root"
+}
+
+set leaf_buffers [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} continue
+  dict lappend leaf_buffers [first_gate $output] $inst
+}
+set stray_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set driver [driver_iterm $net]
+  if {$driver eq "" || [string match clkbuf_leaf_* [[$driver getInst] getName]]} continue
+  set has_buffer 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst isBlock]} continue
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "CLK" \
+        && ![string match ICG* [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    } else {
+      set has_buffer 1
+    }
+  }
+  if {!$has_buffer || [llength $registers] == 0} continue
+  set gate [first_gate $net]
+  if {![dict exists $leaf_buffers $gate]} continue
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    set nearest ""
+    foreach leaf [dict get $leaf_buffers $gate] {
+      lassign [$leaf getLocation] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $leaf
+        set best    $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [[$nearest findITerm Y] getNet]
+    incr stray_count
+  }
+}
+puts "clock tree: $stray_count registers moved from branch nets to leaf buffers"
+
+# ----------------------------------------------------------------------------
+# Port register taps
+# ----------------------------------------------------------------------------
+# The port registers sit beside their pins, and those at the west edge end
+# late on the tree, up to 80 ps after the register mean at SS in run
+# full-17, where sign-off allows 62.5 ps. A leaf that clocks port registers
+# more than port_late after the mean is fed by a BUFx16f tap beside the
+# branch buffer two levels up, or three if it is more than port_very_late
+# behind. A leaf wired straight to the higher net slows that net instead.
+set port_late       30.0
+set port_very_late  70.0
+set port_tap_buffer BUFx16f_ASAP7_75t_L
+set data_ports [lmap port [all_inputs] {
+  if {[get_full_name $port] in {core_clk ahb_clk core_rst_n ahb_rst_n scan_en scan_mode}} continue
+  set port
+}]
+set port_leaves [dict create]
+foreach pin [concat [get_fanout -from $data_ports -endpoints_only -flat] \
+                    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {[$pin is_top_level_port]} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL" || [$inst isBlock]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set leaf_net [$clock_pin getNet]
+  if {[[lindex [clock_branch_of_net $leaf_net] end] getName] ne "core_clk"} continue
+  set driver [driver_iterm $leaf_net]
+  if {$driver eq "" || [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+  dict set port_leaves [$leaf_net getName] registers [$inst getName] $inst
+  dict set port_leaves [$leaf_net getName] buffer [$driver getInst]
+}
+
+estimate_parasitics -placement
+set register_mean [mean_register_arrival [concat $gated_sample $free_sample] slow]
+set tap_master    [[ord::get_db] findMaster $port_tap_buffer]
+set taps          [dict create]
+dict for {name leaf} $port_leaves {
+  set offset [expr {[mean_register_arrival [dict values [dict get $leaf registers]] slow] - $register_mean}]
+  if {$offset <= $port_late} continue
+  set buffer [dict get $leaf buffer]
+  set branch [clock_branch_of_net [[$buffer findITerm A] getNet]]
+  set level  [expr {min($offset > $port_very_late ? 3 : 2, [llength $branch] - 2)}]
+  if {$level < 1} continue
+  set feed   [lindex $branch $level]
+  if {![dict exists $taps [$feed getName]]} {
+    set index  [expr {[dict size $taps] + 1}]
+    set beside [[driver_iterm [lindex $branch [expr {$level - 1}]]] getInst]
+    set tap    [odb::dbInst_create $block $tap_master port_clock_tap_$index]
+    $tap setLocation {*}[$beside getLocation]
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block port_clock_tap_net_$index]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    [$tap findITerm A] connect $feed
+    dict set taps [$feed getName] $tap_net
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [dict get $taps [$feed getName]]
+  puts [format "port tap: %s %+.1f ps behind the mean, fed %d levels up" $name $offset $level]
+}
+puts "port tap: [dict size $taps] taps for [dict size $port_leaves] port register leaves"
 
 # ----------------------------------------------------------------------------
 # SRAM clock lead
