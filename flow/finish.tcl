@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/stage_constraints.tcl
 source $flow_dir/reports.tcl
-open_stage $build_dir/5_2_route.odb "slow fast"
+open_stage $build_dir/5_3_eco.odb "slow fast"
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

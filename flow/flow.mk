@@ -32,7 +32,7 @@ place:        $(FLOW_BUILD)/3_place.odb
 clock-tree:   $(FLOW_BUILD)/4_cts.odb
 global-route: $(FLOW_BUILD)/5_1_grt.odb
 route:        $(FLOW_BUILD)/5_2_route.odb
-eco:          $(FLOW_BUILD)/5_4_eco_route.odb
+eco:          $(FLOW_BUILD)/5_3_eco.odb
 finish:       $(FLOW_BUILD)/6_final.odb
 gds:          $(FLOW_BUILD)/6_final.gds
 
@@ -123,22 +123,19 @@ $(FLOW_BUILD)/5_2_route.hash: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_SCRIPTS)/detail_r
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
 	$(call openroad_stage,5_2_route,detail_route.tcl)
 
-$(FLOW_BUILD)/5_3_eco_repair.hash: $(FLOW_BUILD)/5_2_route.odb $(FLOW_SCRIPTS)/eco.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
+$(FLOW_BUILD)/5_2_route.spef: $(FLOW_BUILD)/5_2_route.odb $(FLOW_SCRIPTS)/eco_extract.tcl
+	$(call openroad_stage,5_2_route_extract,eco_extract.tcl)
+
+$(FLOW_BUILD)/5_3_eco.hash: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef $(FLOW_SCRIPTS)/eco.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
 	$(content_stamp)
 
-$(FLOW_BUILD)/5_3_eco_repair.odb: $(FLOW_BUILD)/5_3_eco_repair.hash
-	$(call openroad_stage,5_3_eco_repair,eco.tcl)
-
-$(FLOW_BUILD)/5_4_eco_route.hash: $(FLOW_BUILD)/5_3_eco_repair.odb $(FLOW_SCRIPTS)/eco_route.tcl $(FLOW_COMMON) flow-force
-	$(content_stamp)
-
-$(FLOW_BUILD)/5_4_eco_route.odb: $(FLOW_BUILD)/5_4_eco_route.hash
-	$(call openroad_stage,5_4_eco_route,eco_route.tcl)
+$(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.hash
+	$(call openroad_stage,5_3_eco,eco.tcl)
 
 # ----------------------------------------------------------------------------
 # Fill, final database and GDS
 # ----------------------------------------------------------------------------
-$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_2_route.odb $(FLOW_SCRIPTS)/finish.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
+$(FLOW_BUILD)/6_final.hash: $(FLOW_BUILD)/5_3_eco.odb $(FLOW_SCRIPTS)/finish.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
 	$(content_stamp)
 
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/6_final.hash
