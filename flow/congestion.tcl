@@ -11,7 +11,9 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 # The clock and scan enable are single nets of over ten thousand pins until
 # their trees are built, so they are left out of the estimate.
 global_route -allow_congestion -verbose -congestion_iterations 10 \

@@ -72,6 +72,8 @@ foreach inst $reset_cells {
   incr offset [expr {[[$inst getMaster] getWidth] + $site_width}]
 }
 
+source $flow_dir/regions.tcl
+
 # A first pass without the pins lets the pins be placed again by the logic
 # they serve, inside their constrained edges.
 global_placement -skip_io -density $place_density
@@ -82,6 +84,14 @@ if {$place_timing_driven} {
   lappend place_options -timing_driven
 }
 global_placement {*}$place_options
+
+# The fences hold the units' places through the first passes. With them
+# removed and the channels' partial blockages back, an incremental pass
+# clears the channels and lets the cells at the fences' edges settle. It
+# spreads by density alone, since with the routability inflation it
+# diverged (GPL-0307) once the lanes' bit FIFOs had joined the lanes.
+remove_fences
+global_placement -incremental -density $place_density
 foreach inst $reset_cells {
   $inst setPlacementStatus PLACED
 }

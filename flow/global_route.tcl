@@ -15,15 +15,9 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# The banks block M1 to M4, so wires that cross them have only M5 to M7.
-# Those layers carry no cell pins and need less room for the detailed
-# router's detours, so they give up less capacity than M2 and M3.
-set_global_routing_layer_adjustment M2 0.25
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5 0.10
-set_global_routing_layer_adjustment M6 0.10
-set_global_routing_layer_adjustment M7 0.10
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 # Overflow left after the router's iterations is reported and left to the
 # detailed router rather than stopping the flow.
 global_route -verbose -congestion_iterations 20 -allow_congestion \
@@ -36,8 +30,11 @@ report_tns -digits 1
 # ----------------------------------------------------------------------------
 # Repair with routed parasitics
 # ----------------------------------------------------------------------------
-set setup_margin 10
-set hold_margin  15
+# Extraction of full-17 took up to 40 ps of hold slack from the estimate
+# (runs/routing-closure.rst), and the calibrated layer values leave a
+# spread of about 30 ps of setup around the extracted slack.
+set setup_margin 30
+set hold_margin  35
 repair_design
 global_route -start_incremental
 detailed_placement

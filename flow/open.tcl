@@ -48,6 +48,21 @@ proc open_stage {file {corners SS}} {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
   }
   source $platform_dir/setRC.tcl
+  # Global route estimates read these layer values. They are the extraction
+  # rules' resistance and 1.25 times the extracted capacitance, which brought
+  # the estimate of run full-17's 200 worst endpoints to the extracted mean
+  # (runs/routing-closure.rst). The platform's values left setup 111 ps
+  # better than extraction.
+  foreach {layer resistance capacitance} {
+    M2 2.97125E-02 2.208E-01
+    M3 3.12870E-02 2.051E-01
+    M4 1.80365E-02 2.488E-01
+    M5 1.89934E-02 2.351E-01
+    M6 1.18795E-02 2.486E-01
+    M7 1.25095E-02 2.460E-01
+  } {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
   # The platform's clock estimate is 51 ohm/um, while the tree is built on M5.
   set_wire_rc -clock -layer $clock_wire_layer
   # The platform leaves M8 and M9 without resistance, which stops the drop

@@ -116,6 +116,20 @@ set reserved_period      24
 set reserved_tracks      8
 set reserved_first       0
 
+# The global router offers each layer what the detailed router met in run
+# full-17, so that its overflow is the gate for a detailed route. At the
+# hot spot of full-17 the detailed router failed with 79% of the M4 tracks
+# and 82% of the M6 tracks in use (runs/routing-closure.rst). M2 carries
+# the cells' pin access and M3 its vias, so they give up the most.
+set route_adjustments {
+  M2 0.50
+  M3 0.35
+  M4 0.30
+  M5 0.25
+  M6 0.25
+  M7 0.25
+}
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
@@ -144,7 +158,7 @@ set scan_chain_count     8
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density        0.40
+set place_density        0.60
 # Timing-driven global placement pulled the column stations' read-data
 # select together and tripled the global route overflow (runs/passes.rst),
 # so placement is routability-driven only and setup is repaired after it.
@@ -158,3 +172,7 @@ if {[info exists ::env(PLACE_SETUP_REPAIR)]} {
   set place_setup_repair $::env(PLACE_SETUP_REPAIR)
 }
 set clock_wire_layer     M5
+
+# Unit regions, derived in the specification's floorplan section
+set station_strip        14.0
+set tile_input_width     40.0
