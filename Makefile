@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 PYTHON       ?= python3
 
-.PHONY: all ci model-test lint bench mutants early signoff own-checks clean
+.PHONY: all ci ci-function ci-flow ci-four-state model-test lint bench mutants early signoff own-checks clean
 
 all: place
 
@@ -48,11 +48,52 @@ early: $(FLOW_BUILD)/3_place.odb
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-# CI places without the setup repair after placement. Placed timing is
-# judged on make place.
+# The function checks need no netlist and the flow needs no bench, so the
+# two branches run side by side on their own shares of the 15 cores, 6 jobs
+# of signoff beside 8 flow threads and one simulator. Each branch writes its
+# own log under build/ci, both logs are printed at the end, and make ci fails
+# if either branch did. CI places without the setup repair after placement,
+# so placed timing is judged on make place.
+CI_LOGS         := build/ci
+CI_SIGNOFF_JOBS ?= 6
+CI_FLOW_THREADS ?= 8
+CI_BRANCHES     := function flow
+CI_CHECKS       := lock,design,bench,mutants,coverage
+
+# ci_branch(name, command)
+# Every line of a branch log starts with the time it was written, and the
+# last line gives the branch's verdict.
+define ci_branch
+	@start=$$(date +%s); log=$(CI_LOGS)/$(1).log; \
+	{ $(2); } 2>&1 | while IFS= read -r line || [ -n "$$line" ]; do printf '%(%T)T %s\n' -1 "$$line"; done > $$log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 0 ]; then verdict=passed; else verdict="FAILED with exit $$status"; fi; \
+	echo "ci: $(1) $$verdict after $$(( $$(date +%s) - start )) s" | tee -a $$log; \
+	exit $$status
+endef
+
+# Four job slots hold the function branch and, in the flow branch, the early
+# run, the floorplan check and the four-state check. The jobs share one
+# jobserver, so no make below this one sets its own job count.
 ci: model-test
-	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out build/signoff/ci
-	$(MAKE) place early check-floorplan four-state PLACE_SETUP_REPAIR=0
+	@rm -rf $(CI_LOGS); mkdir -p $(CI_LOGS); status=0; \
+	$(MAKE) --no-print-directory -k -j 4 -Otarget $(addprefix ci-,$(CI_BRANCHES)) || status=1; \
+	for branch in $(CI_BRANCHES); do \
+	  echo "==== $(CI_LOGS)/$$branch.log"; cat $(CI_LOGS)/$$branch.log; \
+	done; \
+	tail -q -n 1 $(addprefix $(CI_LOGS)/,$(addsuffix .log,$(CI_BRANCHES))); \
+	exit $$status
+
+ci-function:
+	$(call ci_branch,function,$(SIGNOFF) run $(CONFIG) -j $(CI_SIGNOFF_JOBS) --only $(CI_CHECKS) --out build/signoff/ci)
+
+# The four-state check needs only the synthesized netlist, so it runs beside
+# floorplan and placement.
+ci-flow:
+	$(call ci_branch,flow,$(MAKE) --no-print-directory FLOW_THREADS=$(CI_FLOW_THREADS) SIGNOFF_JOBS=$(CI_FLOW_THREADS) PLACE_SETUP_REPAIR=0 early check-floorplan ci-four-state)
+
+ci-four-state: $(FLOW_BUILD)/1_synth.v
+	$(MAKE) --no-print-directory four-state
 
 # ----------------------------------------------------------------------------
 # Sign-off of the routed block
