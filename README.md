@@ -104,13 +104,18 @@ of the kit is copied into the repository.
 
     .ci/run
 
-It runs `make ci`: the reference model's tests, `signoff run signoff/edec.toml
---only lock,design,bench,mutants,coverage`, synthesis, floorplan, power grid,
-scan replacement, global and detailed placement, `signoff run --early` on the
-placed database, the floorplan check and the four-state reset check. CI
-skips the setup repair after placement to save time, so placed timing is
-judged on `make place`. A clean CI run with an empty HOME took 24 minutes
-on 8 threads at commit cbdc4d6, against the 20-minute aim.
+It runs `make ci`: the reference model's tests, then two branches side by
+side. The function branch runs `signoff run signoff/edec.toml --only
+lock,design,bench,mutants,coverage` on 6 cores. The flow branch runs
+synthesis, floorplan, power grid, scan replacement, global and detailed
+placement on 8 threads, then `signoff run --early` on the placed database
+beside the floorplan check, and the four-state reset check as soon as the
+netlist is written. Each branch logs to `build/ci/`, both logs are printed at
+the end, and CI fails when either branch fails. CI skips the setup repair
+after placement to save time, so placed timing is judged on `make place`. A
+clean CI run with an empty HOME took 24 minutes (1,453 s) at commit d33a6f8,
+at a load average of about 13 on the 15 cores, against the 20-minute aim.
+The flow branch set that time, and its global placement alone took 9 minutes.
 
 ## Sign-off
 
