@@ -580,10 +580,154 @@ section 3.2.
 8 Cut demand and unit placement
 ===============================
 
+8.1 Demand at each cut
+----------------------
+
 The crossbar's 256-bit buses are cut by every vertical line through the
-middle band, and the demand at each cut, against the tracks of section 2.3,
-sets where the stations, return stations and lanes can stand. Section 4.3
-shows that the placer left several of them far from the places of the plan,
-and that the router's hot spot of full-17 lies where they overlap. The
-demand at each cut and the unit placement that it leads to come from a
-separate analysis and are given below.
+middle band. Only M2, M4 and M6 cross such a line. Inside the band's
+148.7 um they hold 3,311, 3,098 and 1,997 free tracks (after the M2 rails
+and the M6 straps), 8,406 in all, of which the global router of full-17
+offered 6,677. ``flow/cut_demand.py`` (``make cut-demand``) counts the
+nets whose pins lie on both sides of a cut, by unit pair, with each
+numbered cell given the unit of most of its neighbours. The cuts of run
+full-17 near the hot spot are given in the following table, from the
+routed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cut (um)
+     - Bank to station
+     - Writer to station
+     - Station internal
+     - Lane internal
+     - All nets
+     - Routed wires, M2 / M4 / M6
+   * - 112.4, pair edge
+     - 0
+     - 284
+     - 1,261
+     - 2,163
+     - 4,367
+     - 1,509 / 2,065 / 1,073
+   * - 160.0
+     - 666
+     - 583
+     - 1,868
+     - 1,620
+     - 5,142
+     - 1,572 / 2,175 / 1,389
+   * - 194.9, pair edge
+     - 252
+     - 615
+     - 1,738
+     - 1,560
+     - 5,052
+     - 1,502 / 2,425 / 1,540
+   * - 222.7, pair edge
+     - 494
+     - 630
+     - 1,361
+     - 1,751
+     - 5,883
+     - 1,718 / 2,460 / 1,639
+   * - 264.0, channel centre
+     - 1,136
+     - 609
+     - 1,127
+     - 1,230
+     - 4,977
+     - 1,503 / 1,971 / 1,055
+   * - 305.2, pair edge
+     - 513
+     - 17
+     - 492
+     - 2,123
+     - 3,481
+     - 1,301 / 1,653 / 462
+
+At the pair edge x = 222.7 um the router used 79% of the free M4 tracks and
+82% of the free M6 tracks, and left its markers there. The global router
+had offered 85% and 88% of them and so showed no overflow.
+
+8.2 The crossbar's own demand
+-----------------------------
+
+Every writer's 256-bit row and every requester's address reach all four
+stations, and each reader's row has sources in all four columns, so every
+boundary between columns carries them whatever the placement. The bound
+for each boundary is given in the following table, counted from the RTL
+with every unit at its designed place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Boundary 0|1
+     - Boundary 1|2
+     - Boundary 2|3
+   * - Write data, 5 writers x 256
+     - 1,280
+     - 1,280
+     - 1,280
+   * - Request address, 8 x 8
+     - 64
+     - 64
+     - 64
+   * - Read data, return stations as in the RTL at their best places
+     - 1,024
+     - 1,536
+     - 1,280
+   * - Selects, requests, grants and ages
+     - 30
+     - 38
+     - 22
+   * - Total
+     - 2,398
+     - 2,918
+     - 2,646
+
+The largest bound, 2,918 wires, is 44% of the global router's offer and 57%
+of the free M4 and M6 tracks, so the crossbar's structure does not exceed
+the band at any cut and is kept. Run full-17 carried about twice the bound
+across x = 160 to 240 um, because the lanes, the stations' select logic and
+the save/restore engine were spread over most of the band. In full-17 the
+lanes' cells spanned x = 95 to 358 um and 60 to 306 um (10% to 90% of each
+lane's cells), and the save/restore engine stood at x = 159 um, 157 um from
+its ports.
+
+8.3 Unit placement
+------------------
+
+The units are placed from the data flow by fences that hold them during
+global placement (``flow/regions.tcl``). The fences are derived from the
+bank rows by query, and the places are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Place
+     - Reason
+   * - Column station c
+     - not fenced, drawn to its banks' pins in the pin channels and to the
+       10 um strips of the band along the bank rows
+     - 494 to 1,136 bank-to-station nets cross a cut wherever a station
+       stands away from its column
+   * - Lane 1 and lane 0, with their threads' bit FIFOs
+     - side by side in the band between the strips, from the east edge of
+       column 0 (x = 84.7 um) to the east core edge, split at the middle
+     - a lane's nets stay inside a near-square fence of 148.5 x 128.7 um,
+       and a bit FIFO's pop follows its lane's bit count in the same cycle
+   * - Tile-data input stage, save/restore engine and its return station
+     - one fence west of the east edge of column 0, in the band
+     - their ports are on the west edge
+   * - Return stations of the lanes, arbiter, AHB registers
+     - not fenced
+     - each follows its connections
+
+The fences stand for the first passes of global placement and are then
+removed, so that legalization, repair buffers and the clock tree place
+freely. The placer counts every placement blockage of the core against
+each fence (GPL-0301), so the pin channels' partial blockages are lifted
+while the fences stand and restored for the last pass.

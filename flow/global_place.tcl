@@ -79,19 +79,19 @@ source $flow_dir/regions.tcl
 global_placement -skip_io -density $place_density
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
-set place_options [list -routability_driven -density $place_density]
+# The fenced pass spreads by density alone. With the routability inflation
+# inside the lanes' fences it diverged (GPL-0307) once the bit FIFOs had
+# joined the lanes. With the fences removed and the channels' partial
+# blockages back, an incremental pass inflates for routability, clears the
+# channels and lets the cells at the fences' edges settle.
+global_placement -density $place_density
+remove_fences
+
+set place_options [list -incremental -routability_driven -density $place_density]
 if {$place_timing_driven} {
   lappend place_options -timing_driven
 }
 global_placement {*}$place_options
-
-# The fences hold the units' places through the first passes. With them
-# removed and the channels' partial blockages back, an incremental pass
-# clears the channels and lets the cells at the fences' edges settle. It
-# spreads by density alone, since with the routability inflation it
-# diverged (GPL-0307) once the lanes' bit FIFOs had joined the lanes.
-remove_fences
-global_placement -incremental -density $place_density
 foreach inst $reset_cells {
   $inst setPlacementStatus PLACED
 }

@@ -7,29 +7,17 @@ source [file join [file dirname [info script]] settings.tcl]
 read_db $build_dir/3_place.odb
 set block [ord::get_db_block]
 
-# Unit of an instance, from the first level of its name
+# Units as the placement fences see them, with the stations and return
+# stations drawn in one colour each
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/units.tcl
+assign_units unit_of
+
 proc unit {inst} {
-  global sram_master
-  set name [string map {\\ {}} [$inst getName]]
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    return bank
-  }
-  foreach {pattern unit} {
-    g_lane?0?*     lane0
-    g_lane?1?*     lane1
-    g_station*     station
-    g_column*      station
-    g_return*      return
-    u_arbiter*     arbiter
-    u_save_restore* save_restore
-    u_tile_input*  tile_input
-    u_registers*   registers
-  } {
-    if {[string match $pattern $name]} {
-      return $unit
-    }
-  }
-  return other
+  global unit_of
+  set unit $unit_of([$inst getName])
+  regsub {^(station|return)[0-9]$} $unit {\1} unit
+  return $unit
 }
 
 set stream [open $build_dir/3_place_boxes.txt w]

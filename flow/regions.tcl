@@ -46,20 +46,20 @@ set inner_bottom [expr {$band_bottom + $strip}]
 set inner_top    [expr {$band_top - $strip}]
 set west_edge    [$core xMin]
 set east_edge    [$core xMax]
-set tile_right   [expr {$west_edge + [ord::microns_to_dbu $tile_input_width]}]
-set engine_right $column_left(1)
-set lane_split   [expr {($engine_right + $east_edge) / 2}]
+set west_right   $column_right(0)
+set lane_split   [expr {($west_right + $east_edge) / 2}]
 
-set region_boxes(tile_input)   [list $west_edge $inner_bottom $tile_right $inner_top]
-set region_boxes(save_restore) [list $tile_right $inner_bottom $engine_right $inner_top]
-set region_boxes(lane1)        [list $engine_right $inner_bottom $lane_split $inner_top]
-set region_boxes(lane0)        [list $lane_split $inner_bottom $east_edge $inner_top]
+set region_boxes(west)  [list $west_edge $inner_bottom $west_right $inner_top]
+set region_boxes(lane1) [list $west_right $inner_bottom $lane_split $inner_top]
+set region_boxes(lane0) [list $lane_split $inner_bottom $east_edge $inner_top]
 
 # ----------------------------------------------------------------------------
 # Fences for global placement
 # ----------------------------------------------------------------------------
-# The lanes, the tile-data input and the save/restore engine with its return
-# station are fenced, and everything else is left to its connections: the
+# The lanes with their threads' bit FIFOs are fenced side by side east of
+# column 0, and the tile-data input stage and the save/restore engine with
+# its return station west of it, beside their ports. Everything else is
+# left to its connections: the
 # column stations follow their banks into the channels and the strips along
 # the bank rows, and the lanes' return stations follow their lanes. The
 # placer counts every placement blockage of the core against each fence
@@ -68,8 +68,8 @@ set region_boxes(lane0)        [list $lane_split $inner_bottom $east_edge $inner
 assign_units unit_of
 foreach name [lsort [array names unit_of]] {
   set unit $unit_of($name)
-  if {$unit eq "return2"} {
-    set unit save_restore
+  if {$unit in {tile_input save_restore return2}} {
+    set unit west
   }
   lappend members($unit) $name
 }

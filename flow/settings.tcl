@@ -174,5 +174,4 @@ if {[info exists ::env(PLACE_SETUP_REPAIR)]} {
 set clock_wire_layer     M5
 
 # Unit regions, derived in the specification's floorplan section
-set station_strip        14.0
-set tile_input_width     40.0
+set station_strip        10.0

@@ -143,10 +143,11 @@ installed `signoff` command signs the design off.
 | `make clock-tree` | clock trees, SRAM clock lead, scan restitching and repair, `4_cts.odb` |
 | `make global-route` | global route and repair, `5_1_grt.odb` |
 | `make route` | detailed route, `5_2_route.odb`, at most `ROUTE_PASSES` passes (30) on `ROUTE_THREADS` threads |
-| `make eco` | repair on the extracted routed layout, port buffers and incremental global route, `5_3_eco_repair.odb`, then a new detailed route of the block, `5_4_eco_route.odb`; not used by `make finish` (runs/eco.rst) |
+| `make eco` | threshold voltage swaps for setup on the routed layout, with its parasitics from `5_2_route.spef`, `5_3_eco.odb`, which `make finish` reads |
 | `make finish` | fill, final database, netlist, DEF and SPEF, `6_final.odb` |
 | `make gds` | the merged GDS, `6_final.gds` |
-| `make views` | hand-off views in `build/flow/edec/handoff/`: abstract LEF, Liberty models at SS and FF, GDS, netlist, SPEF and the SDC of both modes |
+| `make views` | hand-off views in `build/flow/edec/handoff/` from the final files alone: GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF and the SDC of each mode at SS and FF |
+| `make check-views`, `make check-views-negative` | a check of each hand-off view, and each check failing on one bad view |
 | `make signoff` | the whole sign-off and the own checks |
 | `make early` | `signoff run --early` on the placed database |
 | `make check-floorplan` | the floorplan and scan check |
@@ -155,6 +156,9 @@ installed `signoff` command signs the design off.
 | `make four-state` | Icarus four-state reset check, `FOUR_STATE_NETLIST` to choose the netlist |
 | `make scan-shift` | scan chain trace and shift simulation, `scan-shift-negative` for its bad inputs |
 | `make read-latency` | bank-by-bank read latency of RTL and netlist |
+| `make cut-demand` | nets across cuts of the middle band by unit pair against the tracks of each layer (`CUT_DEMAND_DB`, default `5_1_grt.odb`) |
+| `make path-classes` | failing endpoints by path class at one corner, with a SPEF or a global route estimate |
+| `make open-runs` | the bench runs that the frozen RTL fails |
 | `make layout-image`, `make routed-image` | the layout pictures in `doc/` |
 
 A stage reruns only when the content of its inputs changes. `build/` holds
