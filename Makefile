@@ -56,8 +56,9 @@ early: $(FLOW_BUILD)/3_place.odb
 # two branches run side by side on their own shares of the 15 cores, 6 jobs
 # of signoff beside 8 flow threads and one simulator. Each branch writes its
 # own log under build/ci, both logs are printed at the end, and make ci fails
-# if either branch did. CI places without the setup repair after placement,
-# so placed timing is judged on make place.
+# if either branch did. CI places without the routability pass's inflation
+# and without the setup repair after placement, so placed timing and
+# congestion are judged on make place.
 CI_LOGS         := build/ci
 CI_SIGNOFF_JOBS ?= 6
 CI_FLOW_THREADS ?= 8
@@ -94,7 +95,7 @@ ci-function:
 # The four-state check needs only the synthesized netlist, so it runs beside
 # floorplan and placement.
 ci-flow:
-	$(call ci_branch,flow,$(MAKE) --no-print-directory FLOW_THREADS=$(CI_FLOW_THREADS) SIGNOFF_JOBS=$(CI_FLOW_THREADS) PLACE_SETUP_REPAIR=0 early check-floorplan ci-four-state)
+	$(call ci_branch,flow,$(MAKE) --no-print-directory FLOW_THREADS=$(CI_FLOW_THREADS) SIGNOFF_JOBS=$(CI_FLOW_THREADS) PLACE_SETUP_REPAIR=0 PLACE_ROUTABILITY=0 early check-floorplan ci-four-state)
 
 ci-four-state: $(FLOW_BUILD)/1_synth.v
 	$(MAKE) --no-print-directory four-state

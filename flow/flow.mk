@@ -10,9 +10,10 @@ FLOW_THREADS        ?= 8
 NUM_BANKS           ?= 14
 PLACE_TIMING_DRIVEN ?= 0
 PLACE_SETUP_REPAIR  ?= 1
+PLACE_ROUTABILITY   ?= 1
 ROUTE_PASSES        ?= 30
 ROUTE_THREADS       ?= $(FLOW_THREADS)
-export FLOW_BUILD FLOW_THREADS NUM_BANKS PLACE_TIMING_DRIVEN PLACE_SETUP_REPAIR ROUTE_PASSES ROUTE_THREADS
+export FLOW_BUILD FLOW_THREADS NUM_BANKS PLACE_TIMING_DRIVEN PLACE_SETUP_REPAIR PLACE_ROUTABILITY ROUTE_PASSES ROUTE_THREADS
 
 YOSYS               ?= yosys
 OPENROAD            ?= openroad
@@ -44,7 +45,7 @@ gds:          $(FLOW_BUILD)/6_final.gds
 # that hash differs, so its time moves only on a real change.
 define content_stamp
 	@mkdir -p $(FLOW_BUILD)
-	@{ sha256sum $(filter-out flow-force,$^) | cut -d' ' -f1; echo NUM_BANKS=$(NUM_BANKS) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) PLACE_SETUP_REPAIR=$(PLACE_SETUP_REPAIR); } | sha256sum > $@.new
+	@{ sha256sum $(filter-out flow-force,$^) | cut -d' ' -f1; echo NUM_BANKS=$(NUM_BANKS) PLACE_TIMING_DRIVEN=$(PLACE_TIMING_DRIVEN) PLACE_SETUP_REPAIR=$(PLACE_SETUP_REPAIR) PLACE_ROUTABILITY=$(PLACE_ROUTABILITY); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

@@ -72,22 +72,15 @@ foreach inst $reset_cells {
   incr offset [expr {[[$inst getMaster] getWidth] + $site_width}]
 }
 
-source $flow_dir/regions.tcl
-
 # A first pass without the pins lets the pins be placed again by the logic
 # they serve, inside their constrained edges.
 global_placement -skip_io -density $place_density
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
 
-# The fenced pass spreads by density alone. With the routability inflation
-# inside the lanes' fences it diverged (GPL-0307) once the bit FIFOs had
-# joined the lanes. With the fences removed and the channels' partial
-# blockages back, an incremental pass inflates for routability, clears the
-# channels and lets the cells at the fences' edges settle.
-global_placement -density $place_density
-remove_fences
-
-set place_options [list -incremental -routability_driven -density $place_density]
+set place_options [list -density $place_density]
+if {$place_routability} {
+  lappend place_options -routability_driven
+}
 if {$place_timing_driven} {
   lappend place_options -timing_driven
 }

@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 read_db $build_dir/3_place.odb
 set block [ord::get_db_block]
 
-# Units as the placement fences see them, with the stations and return
+# Units by name and connectivity, with the stations and return
 # stations drawn in one colour each
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/units.tcl

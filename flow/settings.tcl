@@ -158,7 +158,7 @@ set scan_chain_count     8
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-set place_density        0.60
+set place_density        0.40
 # Timing-driven global placement pulled the column stations' read-data
 # select together and tripled the global route overflow (runs/passes.rst),
 # so placement is routability-driven only and setup is repaired after it.
@@ -171,7 +171,11 @@ set place_setup_repair   1
 if {[info exists ::env(PLACE_SETUP_REPAIR)]} {
   set place_setup_repair $::env(PLACE_SETUP_REPAIR)
 }
+# CI places without the routability pass's inflation with
+# PLACE_ROUTABILITY=0, since its placement only feeds the early checks.
+set place_routability    1
+if {[info exists ::env(PLACE_ROUTABILITY)]} {
+  set place_routability  $::env(PLACE_ROUTABILITY)
+}
 set clock_wire_layer     M5
 
-# Unit regions, derived in the specification's floorplan section
-set station_strip        10.0

@@ -114,8 +114,9 @@ synthesis, floorplan, power grid, scan replacement, global and detailed
 placement on 8 threads, then `signoff run --early` on the placed database
 beside the floorplan check, and the four-state reset check as soon as the
 netlist is written. Each branch logs to `build/ci/`, both logs are printed at
-the end, and CI fails when either branch fails. CI skips the setup repair
-after placement to save time, so placed timing is judged on `make place`. A
+the end, and CI fails when either branch fails. CI skips the routability
+inflation of global placement and the setup repair after placement to save
+time, so placed timing and congestion are judged on `make place`. A
 clean CI run with an empty HOME took 24 minutes (1,453 s) at commit d33a6f8,
 at a load average of about 13 on the 15 cores, against the 20-minute aim.
 The flow branch set that time, and its global placement alone took 9 minutes.
