@@ -9,7 +9,7 @@ file mkdir $build_dir
 
 proc open_stage {file {corners SS}} {
   global tech_lef sram_lef sram_liberty design_name platform_dir clock_wire_layer
-  global min_routing_layer max_routing_layer
+  global min_routing_layer max_routing_layer cell_padding
 
   if {[file extension $file] eq ".v"} {
     read_lef $tech_lef
@@ -43,9 +43,12 @@ proc open_stage {file {corners SS}} {
     link_design $design_name
   }
 
-  # A netlist has no tracks yet, and the floorplan routes nothing.
+  # A netlist has no tracks yet, and the floorplan routes nothing. Every
+  # placement keeps a site free on each side of a cell, for the router's
+  # access to M1 pins (runs/routing-closure.rst).
   if {[file extension $file] ne ".v"} {
     set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
+    set_placement_padding -global -left $cell_padding -right $cell_padding
   }
   source $platform_dir/setRC.tcl
   # Global route estimates read these layer values. They are the extraction

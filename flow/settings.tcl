@@ -159,6 +159,7 @@ set scan_chain_count     8
 # Placement
 # ----------------------------------------------------------------------------
 set place_density        0.40
+set cell_padding         1
 # Timing-driven global placement pulled the column stations' read-data
 # select together and tripled the global route overflow (runs/passes.rst),
 # so placement is routability-driven only and setup is repaired after it.
