@@ -699,35 +699,45 @@ its ports.
 8.3 Unit placement
 ------------------
 
-The units are placed from the data flow by fences that hold them during
-global placement (``flow/regions.tcl``). The fences are derived from the
-bank rows by query, and the places are given in the following table.
+The units were given designed places by fences during global placement:
+the lanes east of column 0 (side by side, or sharing one fence), the
+tile-data input stage and the save/restore engine west of it, and the
+stations drawn to their banks by their connections. Each placement was
+routed globally without the clock and scan enable nets at the layer
+adjustments of ``flow/settings.tcl`` (50% of M2, 65% of M3, 70% of M4 and
+75% of M5 to M7 offered). The total overflow after two of the router's
+extra iterations is given in the following table (runs of
+runs/routing-closure.rst).
 
 .. list-table::
    :header-rows: 1
 
-   * - Unit
-     - Place
-     - Reason
-   * - Column station c
-     - not fenced, drawn to its banks' pins in the pin channels and to the
-       10 um strips of the band along the bank rows
-     - 494 to 1,136 bank-to-station nets cross a cut wherever a station
-       stands away from its column
-   * - Lane 1 and lane 0, with their threads' bit FIFOs
-     - side by side in the band between the strips, from the east edge of
-       column 0 (x = 84.7 um) to the east core edge, split at the middle
-     - a lane's nets stay inside a near-square fence of 148.5 x 128.7 um,
-       and a bit FIFO's pop follows its lane's bit count in the same cycle
-   * - Tile-data input stage, save/restore engine and its return station
-     - one fence west of the east edge of column 0, in the band
-     - their ports are on the west edge
-   * - Return stations of the lanes, arbiter, AHB registers
-     - not fenced
-     - each follows its connections
+   * - Placement of full-17's netlist
+     - Overflow (gcell edges)
+     - Overflow in the band
+   * - Free, density 0.40, as full-17
+     - 35,402
+     - 7,243 markers
+   * - Free, with port and SRAM output buffers
+     - 44,001
+     - 7,388 markers
+   * - Free, buffers and one site of padding
+     - 44,080
+     - 7,416 markers
+   * - Free, buffers, density 0.35
+     - 53,551
+     - 8,052 markers
+   * - Save/restore engine and tile-data input fenced west
+     - 106,095
+     - 8,399 markers
+   * - Lanes fenced side by side, density 0.60
+     - 222,471
+     - 13,307 markers
 
-The fences stand for the first passes of global placement and are then
-removed, so that legalization, repair buffers and the clock tree place
-freely. The placer counts every placement blockage of the core against
-each fence (GPL-0301), so the pin channels' partial blockages are lifted
-while the fences stand and restored for the last pass.
+Every fence made the global route worse. A fenced unit is packed to the
+placer's density, and the wire demand inside it then exceeds what the band
+offers, while the free placement spreads the same demand over the band,
+the channels and the gaps between the pairs. The units therefore stay
+free, and the crossbar's structure stays as it is (section 8.2). The
+stations, lanes and engine of the free placement are found where section 4.3
+gives them.

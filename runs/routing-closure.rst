@@ -1,0 +1,291 @@
+==============================================
+Run record: placement from the data flow
+==============================================
+
+1 Runs
+======
+
+Run full-17 left 1,082 router markers in the middle band, almost all at
+x = 175 to 270 um and y = 95 to 225 um, although its global route showed no
+overflow. The runs of this record looked for the cause with numbers,
+placed the units at designed places, tightened the global route into a
+gate for the detailed router, calibrated the global route estimate against
+extraction, and reworked the repair after routing. Every run started from
+full-17's databases (synthesized netlist and floorplan of commit 2eba71c,
+whose synthesis and floorplan are unchanged since), with the scripts of
+the commit given in section 4.
+
+The runs are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it ran
+     - Section
+   * - cut-17
+     - ``make cut-demand`` on full-17's ``5_1_grt.odb`` and ``5_2_route.odb``
+     - 2.1
+   * - path-17
+     - ``make path-classes`` on full-17 with the sign-off extraction and
+       with the global route estimate
+     - 2.5
+   * - place-r2
+     - global placement with the units started at their places, no fences
+     - 2.2
+   * - place-r3
+     - lanes fenced in the band east of column 1, the bit FIFOs with the
+       tile-data input, then detailed placement with port and SRAM output
+       buffers
+     - 2.3, 3
+   * - place-r4, place-r5
+     - the same with the bit FIFOs in the lanes' fences
+     - 2.3
+   * - place-r6
+     - lanes fenced side by side east of column 0, density 0.60
+     - 3
+   * - place-e1 to place-e6
+     - the free placement with buffers, and the variants of section 3
+     - 3
+   * - cong-base, cong-base2, cong-e2, cong-r3, cong-r6
+     - ``flow/congestion.tcl`` at the new layer adjustments on placed
+       databases
+     - 2.4, 3
+   * - eco-17c
+     - threshold voltage, sizing and hold repair on full-17's routed
+       database, then the detailed router over the kept wires
+     - 2.6
+   * - eco-17d
+     - threshold voltage swaps alone on full-17's routed database
+     - 2.6
+
+2 Cause and fix
+===============
+
+2.1 The hot spot
+----------------
+
+Run cut-17 counted the nets across vertical cuts of the middle band of
+full-17 by unit pair, against the free tracks of M2, M4 and M6 (8,406 in the
+band's 148.7 um). Near the hot spot about 5,000 to 6,000 nets cross each
+cut, where the crossbar's own buses need at most 2,918 at any placement
+(Merula-EDEC floorplan note, section 8). At the pair edge x = 222.7 um the
+router used 2,460 of the 3,098 M4 tracks and 1,639 of the 1,997 free M6
+tracks, and left its markers there, while the global router had offered
+2,576 and 1,748. Lane-internal nets (1,751), station-internal nets (1,361)
+and the stations' write select (1,344) carried most of the cut. The lanes'
+cells spanned 263 and 246 um of the band's width, and the save/restore
+engine stood 157 um from its ports.
+
+::
+
+    Cut             x (um)   B-S  W-S  S-R  R-L  Arb   S-S   L-L   W-W   Oth  Nets
+    pair edge        222.7   494  630   53    4    5  1361  1751  1344   241  5883
+
+So the crossbar's structure is kept, and the units are placed.
+
+2.2 Fences
+----------
+
+The placer's own region support was tried first. It takes a region's
+bounding box, so a station's two pin channels and strips became one box
+over the whole column, and it counts every placement blockage of the core
+(the pin channels' partial blockages, 6,490 um2) against each region, so a
+lane's fence read 104% full.
+
+::
+
+    [INFO GPL-0015] Region area:                 15701.192 um^2
+    [INFO GPL-0017] Fixed instances area:         6491.366 um^2
+    [INFO GPL-0018] Movable instances area:       9585.112 um^2
+    [ERROR GPL-0301] Utilization 104.075 % exceeds 100%.
+
+Run place-r2 started each unit's cells at its place without fences and
+skipped the initial placement. The units gathered in the centre again and
+mixed. The flow now fences single rectangles, lifts the channels' partial
+blockages while the fences stand, and removes the fences before an
+incremental pass with the blockages back (``flow/regions.tcl``). Numbered
+cells take the unit of most of their neighbours (``flow/units.tcl``).
+
+2.3 Bit FIFOs and divergence
+----------------------------
+
+In run place-r3 the worst placed path before repair ran from a lane's
+consumed bit count into the ring registers of its thread's bit FIFO, which
+sat in the tile-data input's fence 250 um away (-322.1 ps). A FIFO's pop
+follows its lane in the same cycle, so each thread's FIFO now joins its
+lane's fence. With them the lanes' fences were 50% full, and the fenced
+routability pass inflated the cells by 36% and diverged in runs place-r4
+and place-r5.
+
+::
+
+    [INFO GPL-1014] Final placement area: 30546.65 (+36.30%)
+    [ERROR GPL-0307] RePlAce divergence detected: Current overflow is low and increasing relative to minimum,and the HPWL has significantly worsened.
+
+The fenced pass now spreads by density alone, and routability inflation
+runs once the fences are removed.
+
+2.4 Global route as the gate
+----------------------------
+
+Full-17's global route offered 75% of M2 and M3, 85% of M4 and 90% of M5 to
+M7, showed no overflow, and the router still failed where it used 79% of
+M4 and 82% of M6. The global router now offers 50% of M2, 65% of M3, 70% of
+M4 and 75% of M5 to M7 (``route_adjustments`` in ``flow/settings.tcl``), so
+that a placement which routes globally without overflow at these values
+can be routed in detail. The same adjustments are read by
+``flow/congestion.tcl``, which routes the placed database globally without
+the clock and scan enable nets. Its total overflow after two of the
+router's extra iterations is the figure by which the placements of this
+record are compared in section 3.
+
+2.5 Estimate against extraction
+-------------------------------
+
+``make path-classes`` timed full-17's 200 worst setup endpoints with the
+global route estimate of ``5_1_grt.odb`` and with the sign-off
+extraction. Extraction took 111.0 ps of slack on average (deviation
+21.1 ps), and 20.5 ps of hold slack on the 20 hold misses (at most
+39.7 ps), so the repair at global route with 10 ps of setup margin left
+setup at -119.4 ps after routing. A fit of the extracted nets gives the
+extraction rules' resistance, and the platform's layer values overstate M2
+resistance by 56% and understate M3 to M7 capacitance by 5% to 34%. Those
+values alone moved the estimate by 0.1 ps. With the extraction rules'
+resistance and 1.25 times the fitted capacitance the estimate matched the
+extracted mean (-0.2 ps, deviation 29.9 ps). The flow now sets these
+values (``flow/open.tcl``) and repairs at global route with 30 ps of setup
+and 35 ps of hold margin. This calibration comes from one run and is
+checked again on the next routed run.
+
+2.6 Repair after routing
+------------------------
+
+Eco-17b had saved the repaired database after ``extract_parasitics``,
+which drops the router's patches, and the router over the kept wires
+then found 2.1 million markers by a fifth of its first pass. Run eco-17c
+extracted in a session of its own, repaired on the untouched routed
+database (threshold voltages, then sizing and pin swaps, then hold) and
+touched 493 nets. Its router kept the patches, but it still worked over
+the whole block: 36.4 GB at a fifth of its first pass, and 7,367 markers at
+30% after 18 minutes, beside other jobs that the machine could not hold.
+It was stopped.
+
+::
+
+    Completing 20% with 3874 violations.
+    elapsed time = 00:12:45, memory = 36443.69 (MB).
+    Completing 30% with 7367 violations.
+
+The kit's threshold voltages share each cell's layout apart from the
+implant, so a swap needs no new route. Run eco-17d swapped threshold
+voltages alone on full-17's routed database with its own extraction. It
+made 1,793 swaps and left 67 endpoints failing. The stage stops if any
+cell changed footprint, place or orientation. It is the stage between
+routing and finish (``flow/eco.tcl``), and sizing and buffers stay with
+the stages before routing. Hold was not repaired.
+
+::
+
+    eco: before repair
+    worst slack max -119.4
+    worst slack min -9.9
+    tns max -46048.5
+    eco: after repair
+    worst slack max -77.2
+    worst slack min -9.9
+    tns max -570.9
+
+2.7 Fences against the free placement
+-------------------------------------
+
+Every fenced placement routed globally worse than the free one (section 3).
+The fences packed each unit to the placer's density, where the free
+placement had spread the same wires over the band, the channels and the
+gaps between the pairs, and the cut counts of section 2.1 fell less than
+the local demand rose. GRT-based inflation (``-routability_use_grt``) and
+a lower density did not help either. The fences were removed, and global
+placement is back to two passes at density 0.40. Padding of one site on
+each side of every cell cost nothing at global route and stays, for the
+router's pin access, which global route does not model.
+
+3 Results
+=========
+
+Each placement below was made from full-17's floorplan with the scripts
+of its run and routed globally by ``flow/congestion.tcl`` at the new layer
+adjustments, with two extra iterations of the router. Placed setup is at
+SS with ideal clocks after the placement stage's repair (place-e2 ran
+without that repair). The results are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Placed setup WNS / TNS (ps)
+     - Overflow (gcell edges)
+     - Band / channel markers
+   * - full-17 (cong-base2)
+     - free, density 0.40
+     - -135.3 / -33,242.8
+     - 35,402
+     - 7,243 / 230
+   * - place-e2 (cong-e2)
+     - free, port and SRAM output buffers
+     - not repaired
+     - 44,001
+     - 7,388 / 292
+   * - place-e6
+     - free, buffers, one site of padding
+     - -134.8 / -32,138.0
+     - 44,080
+     - 7,416 / 268
+   * - place-e5
+     - free, buffers, density 0.35
+     - -202.5 / -138,497.6
+     - 53,551
+     - 8,052 / 436
+   * - place-e4
+     - free, buffers, routability inflation from global route
+     - -254.8 / -311,695.7
+     - see section 4
+     - see section 4
+   * - place-e1
+     - save/restore and tile-data input fenced west, buffers
+     - -20.9 / -599.1
+     - 106,095
+     - 8,399 / 1,164
+   * - place-r6
+     - lanes fenced side by side, density 0.60, buffers
+     - -109.0 / -145.5
+     - 222,471
+     - 13,307 / 1,041
+
+With ten extra iterations, run cong-base ended full-17's placement at
+10,979 and run cong-r3 ended place-r3's fenced placement at 68,038,
+from M2 (20,935), M4 (17,379) and M6 (13,213).
+
+::
+
+    M2             1449331        793206           54.73%             8 /  1 / 20935
+    M4             2000160       1120576           56.02%             7 /  1 / 17379
+    M6             2006753        962184           47.95%             7 /  1 / 13213
+
+The fenced placements met placed setup best (place-e1 at -20.9 ps), since
+the lanes' loops and the save/restore engine's ports were short, but no
+placement of this record reached a global route without overflow at the
+new adjustments.
+
+4 Not checked
+=============
+
+No run of this record was routed in detail, so the new layer adjustments
+are not yet shown to be the ones the router meets, and the padding's
+effect on the router's pin access is not measured. The calibration of the
+global route estimate (section 2.5) comes from full-17 alone. Run
+place-e4's global route had not finished when this record was written.
+The threshold voltage repair of section 2.6 ran on full-17 only, and its
+extraction is the flow's, not sign-off's. Run full-18 (commit 7659dda)
+rebuilds the block from a clean checkout with every change of this record
+and is the first to check them after routing.
