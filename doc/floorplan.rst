@@ -727,6 +727,9 @@ runs/routing-closure.rst).
    * - Free, buffers, density 0.35
      - 53,551
      - 8,052 markers
+   * - Free, buffers, inflation from global route
+     - 44,854
+     - 709 markers, 10,068 over the bank rows
    * - Save/restore engine and tile-data input fenced west
      - 106,095
      - 8,399 markers

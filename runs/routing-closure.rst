@@ -249,8 +249,8 @@ without that repair). The results are given in the following table.
    * - place-e4
      - free, buffers, routability inflation from global route
      - -254.8 / -311,695.7
-     - see section 4
-     - see section 4
+     - 44,854
+     - 709 / 498
    * - place-e1
      - save/restore and tile-data input fenced west, buffers
      - -20.9 / -599.1
@@ -272,7 +272,10 @@ from M2 (20,935), M4 (17,379) and M6 (13,213).
     M4             2000160       1120576           56.02%             7 /  1 / 17379
     M6             2006753        962184           47.95%             7 /  1 / 13213
 
-The fenced placements met placed setup best (place-e1 at -20.9 ps), since
+Inflation from global route (place-e4) moved the band's overflow over the
+bank rows (10,068 markers outside the band, channels and mouths) at the
+same total, with 16% more wire demand and setup 120 ps worse. The fenced
+placements met placed setup best (place-e1 at -20.9 ps), since
 the lanes' loops and the save/restore engine's ports were short, but no
 placement of this record reached a global route without overflow at the
 new adjustments.
@@ -283,8 +286,7 @@ new adjustments.
 No run of this record was routed in detail, so the new layer adjustments
 are not yet shown to be the ones the router meets, and the padding's
 effect on the router's pin access is not measured. The calibration of the
-global route estimate (section 2.5) comes from full-17 alone. Run
-place-e4's global route had not finished when this record was written.
+global route estimate (section 2.5) comes from full-17 alone.
 The threshold voltage repair of section 2.6 ran on full-17 only, and its
 extraction is the flow's, not sign-off's. Run full-18 (commit 7659dda)
 rebuilds the block from a clean checkout with every change of this record

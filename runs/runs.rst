@@ -9,7 +9,8 @@ from placement, with propagated clocks once the tree is built. Hold is at
 the fast corner and is not timed before the clock tree. Overflow is the
 global router's total overflow in gcells, after one pass without its extra
 iterations where so marked. DRC is the detailed router's marker count at
-its last pass.
+its last pass. Hot-spot markers are those of them in x = 175 to 270 um and
+y = 95 to 225 um, where full-17's router left most of its markers.
 
 .. list-table::
    :header-rows: 1
@@ -23,12 +24,14 @@ its last pass.
      - Hold
      - Overflow
      - DRC
+     - Hot-spot markers
      - Cell area (um2)
      - Record
    * - synth-14, synth-16, synth-18
      - 6959b20
      - 14, 16, 18
      - synthesis
+     -
      -
      -
      -
@@ -45,6 +48,7 @@ its last pass.
      - not timed
      - 18
      - not routed
+     - not routed
      - 21,305
      - Placement at 16 and 14 banks
    * - place-14a
@@ -55,6 +59,7 @@ its last pass.
      - -672.3
      - not timed
      - not run
+     - not routed
      - not routed
      - 20,668
      - Placement at 16 and 14 banks
@@ -67,6 +72,7 @@ its last pass.
      - not timed
      - 101
      - not routed
+     - not routed
      - 20,668
      - Placement at 16 and 14 banks
    * - place-14r
@@ -77,6 +83,7 @@ its last pass.
      - 0.0
      - not timed
      - not run
+     - not routed
      - not routed
      - 20,881
      - Placement at 16 and 14 banks
@@ -89,6 +96,7 @@ its last pass.
      - +6.5
      - 62,695 (one pass)
      - not routed
+     - not routed
      - 21,976
      - First two passes to global route
    * - full-14b
@@ -99,6 +107,7 @@ its last pass.
      - 0
      - +9.4
      - 62,278 (one pass)
+     - not routed
      - not routed
      - 22,222
      - First two passes to global route
@@ -111,6 +120,7 @@ its last pass.
      - +12.5
      - 15,966 (one pass, tree)
      - not routed
+     - not routed
      - not recorded
      - Routing the full-size block
    * - full-15a
@@ -121,6 +131,7 @@ its last pass.
      - 0
      - +8.4
      - 0 after 9 iterations
+     - not routed
      - not routed
      - 23,077
      - Routing the full-size block
@@ -133,6 +144,7 @@ its last pass.
      - +11.4 (tree)
      - 6 after 20 iterations
      - not routed
+     - not routed
      - 23,324 (tree)
      - Routing the full-size block
    * - full-16
@@ -144,6 +156,7 @@ its last pass.
      - +12.1
      - 0
      - not yet routed
+     - not routed
      - 23,616 (global route)
      - Core reset distribution
    * - full-17
@@ -155,6 +168,7 @@ its last pass.
      - -9.9
      - 0
      - 1,082
+     - 872 of 1,082
      - 23,562 (global route)
      - First whole sign-off run
    * - eco-17b
@@ -166,5 +180,66 @@ its last pass.
      - -0.2
      - congestion left (GRT-0115), not counted
      - 1,122
+     - 840 of 1,122
      - not recorded
      - Repair after routing
+   * - place-r3
+     - working tree before 06fecd2, on full-17's floorplan
+     - 14
+     - fenced placement, clock tree
+     - -46.6 (placed), -63.1 (tree)
+     - -401.3 (placed)
+     - +11.8 (tree)
+     - 68,038 at the new adjustments
+     - not routed
+     - not routed
+     - 23,331 (placed)
+     - Placement from the data flow
+   * - place-r6
+     - working tree before e636ade, on full-17's floorplan
+     - 14
+     - fenced placement
+     - -109.0 (placed)
+     - -145.5
+     - not timed
+     - 222,471 at the new adjustments, two extra iterations
+     - not routed
+     - not routed
+     - 23,479 (placed)
+     - Placement from the data flow
+   * - place-e1
+     - working tree before 53f5b45, on full-17's floorplan
+     - 14
+     - placement, engine fenced west
+     - -20.9 (placed)
+     - -599.1
+     - not timed
+     - 106,095 at the new adjustments, two extra iterations
+     - not routed
+     - not routed
+     - 23,648 (placed)
+     - Placement from the data flow
+   * - place-e6
+     - 7659dda's placement, on full-17's floorplan
+     - 14
+     - free placement, buffers, padding
+     - -134.8 (placed)
+     - -32,138.0
+     - not timed
+     - 44,080 at the new adjustments, two extra iterations
+     - not routed
+     - not routed
+     - 23,340 (placed)
+     - Placement from the data flow
+   * - eco-17d
+     - 16d7d0d on full-17's route
+     - 14
+     - threshold voltage swaps on the routed database
+     - -77.2 (routed, extracted)
+     - -570.9
+     - -9.9
+     - unchanged
+     - unchanged, no wire moved
+     - unchanged
+     - 23,562
+     - Placement from the data flow
