@@ -71,30 +71,36 @@ gate-level latency are written and each was seen to fail on a bad input.
 On the routed full-17, `signoff` passes 22 checks, among them equiv, rtl,
 gatesim, crossings, exceptions, sdc, grid, power and ir.
 
+Since full-17 the flow buffers every switching port at its pin and every
+SRAM output in its pin channel, keeps one site of padding beside each cell,
+routes globally at layer adjustments taken from where full-17's router
+failed, estimates wires with resistance and capacitance calibrated against
+full-17's extraction, repairs at global route with 30 ps of setup and 35 ps
+of hold margin, builds leaf clusters of 20 within 30 um with taps for late
+port-register leaves, and swaps threshold voltages on the routed database
+before finish (runs/routing-closure.rst). On full-17's routed database the
+swaps alone took setup from -119.4 to -77.2 ps without moving a wire (run
+eco-17d). None of these has yet been through a detailed route. Unit fences
+from the data flow were tried and routed globally worse than the free
+placement, and the crossbar's own demand fits the band at every cut, so the
+units stay free and the crossbar is kept (Merula-EDEC floorplan note,
+section 8).
+
 Open, each listed in `signoff/pending`: the router's last markers and the
-routing, drc and lvs misses at them, setup, hold and the shift constraints'
-misses, clock port skew and slew, and the slew, capacitance and port buffer
-misses. Run full-17 rebuilt the block at 14 threads from a clean checkout
-and routed it in four passes of the detailed router (2 hours 38 minutes,
-47.8 GB peak), which left 1,082 markers in the middle band between the
-bank rows. Setup lost 72 ps from global route to the extracted layout, and
-full-17 had no timing repair after routing (runs/signoff-run.rst). A
-repair stage after the router was tried in run eco-17b (runs/eco.rst). On
-full-17's routed database it buffered 317 ports and 929 slew nets and
-estimated setup at -20.2 ps and hold at +12.0 ps, but the router could not
-keep the untouched wires, and after a full new route and extraction setup
-read -2,004.4 ps, since the repair saw its new nets without parasitics.
-The stage therefore stays out of the chain to `make finish` and runs alone
-as `make eco`. The clock tree misses its insertion delay and skew targets
-after three attempts (runs/routing.rst). In full-17 every bank kept its
-clock lead after the tree's repair (51.4 to 84.2 ps at FF), where bank 7 of full-16
-had 25.6 ps. The cell count is 2.8 times the planned 50,000. The four
-surviving mutants are argued equivalent in doc/verification.rst, section
-1.6. The bench places an `ERROR` event and a counter event in the core
-cycle of their clear and finds the specified outcomes (section 1.3). A
-bench run of a restart whose next tile has no data yet fails on the frozen
-RTL, which waits for that data before its context-complete word, and is
-listed as `open_runs` (section 1.5).
+routing, drc and lvs misses at them, setup, hold, clock port skew and slew,
+and the slew, capacitance and port buffer misses, all figures of full-17.
+No placement tried so far routes globally without overflow at the new
+layer adjustments (full-17's placement 35,402 after two extra iterations
+of the router). The clock tree misses its insertion delay and skew targets
+after three attempts (runs/routing.rst). The cell count is 2.8 times the
+planned 50,000. The four surviving mutants are argued equivalent in
+doc/verification.rst, section 1.6. The bench places an `ERROR` event and a
+counter event in the core cycle of their clear and finds the specified
+outcomes (section 1.3). A bench run of a restart whose next tile has no
+data yet fails on the frozen RTL, which waits for that data before its
+context-complete word, and is listed as `open_runs` (section 1.5). The hand-off
+views build from full-17's final files and pass their checks, but no
+release has been made.
 
 ## Tools
 
@@ -131,6 +137,25 @@ the target fails if any did. It takes hours, so it runs outside CI.
 against which the record check holds later runs. Only SIGNOFF PASS from the
 installed `signoff` command signs the design off.
 
+## Hand-off views
+
+`make views` builds the hand-off views in `build/flow/edec/handoff/` from the
+final files alone, through `flow/views.mk`, which holds no rule of the flow.
+Built from run full-17 they are the merged GDS (the SRAM abstract has no
+layout, so its cell is empty), an abstract LEF with 550 signal pins on their
+edges, VDD and VSS on M9 and every layer obstructed except the 2,007 M7
+tracks that the chip top owns, Liberty models at SS and FF whose arcs agree
+with the block's own timing to 0.01 ps and which state the mean clock
+arrival that the chip top balances (core_clk 471.0 ps at SS and 302.3 ps
+at FF), the netlist, one SPEF from the kit's single extraction corner, and
+self-contained SDC files for each mode at SS and FF with the port budgets'
+mean arrival written out. `make check-views` checks each view, and
+`make check-views-negative` shows each check failing on one bad view. The
+models give only the latest clock to output, so hold at the chip top on
+the block's outputs is optimistic by up to 33.6 ps at SS and 18.3 ps at
+FF. The Merula-EDEC integration notes (doc/integration.rst) describe the
+block for the chip top.
+
 ## Make targets
 
 | Target | Result |
@@ -140,7 +165,7 @@ installed `signoff` command signs the design off.
 | `make mutants` | `signoff` mutant and coverage checks |
 | `make synth` | `build/flow/edec/1_synth.v` |
 | `make floorplan` | floorplan, power grid and scan replacement, `2_floorplan.odb` |
-| `make place` | timing-driven global and detailed placement, `3_place.odb` |
+| `make place` | global placement, port and SRAM output buffers, repair and detailed placement, `3_place.odb` |
 | `make clock-tree` | clock trees, SRAM clock lead, scan restitching and repair, `4_cts.odb` |
 | `make global-route` | global route and repair, `5_1_grt.odb` |
 | `make route` | detailed route, `5_2_route.odb`, at most `ROUTE_PASSES` passes (30) on `ROUTE_THREADS` threads |
