@@ -34,9 +34,11 @@ def tcl_values(path, pattern):
 
 settings = dict(tcl_values(os.path.join(flow_dir, "settings.tcl"),
                            r"^set\s+(\w+)\s+([-\w.]+)\s*$"))
-adjustment = {layer: float(value) for layer, value in tcl_values(
-    os.path.join(flow_dir, "global_route.tcl"),
-    r"^set_global_routing_layer_adjustment\s+(M\d)\s+([\d.]+)")}
+adjustment = {}
+for block in tcl_values(os.path.join(flow_dir, "settings.tcl"),
+                        r"^set\s+route_adjustments\s+\{([^}]*)\}"):
+    pairs = block.split()
+    adjustment.update({pairs[i]: float(pairs[i + 1]) for i in range(0, len(pairs) - 1, 2)})
 
 build_dir = os.environ.get("FLOW_BUILD",
                            os.path.join(repository_root, "build", "flow", "edec"))
@@ -54,7 +56,7 @@ hot_spot_um = [float(v) for v in os.environ.get("CUT_DEMAND_HOT_SPOT", "175 95 2
 layers = ["M2", "M3", "M4", "M5", "M6", "M7"]
 for layer in layers:
     if layer not in adjustment:
-        fail(f"flow/global_route.tcl sets no adjustment for {layer}")
+        fail(f"flow/settings.tcl's route_adjustments give no adjustment for {layer}")
 
 if not os.path.isfile(database):
     fail(f"no database {database}")

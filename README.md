@@ -10,7 +10,9 @@ at tile boundaries, and AHB-Lite registers give status and counters.
 
 ![Placed edec, run full-14b, cells coloured by unit](doc/edec_placed.png)
 
-![Routed edec, run full-17, from its GDS](doc/edec_routed.png)
+![Routed edec of run full-17 before fill: banks dark grey, cells in their unit's colour as in the placed picture, signal wires M2 to M7 by layer](doc/edec_routed.png)
+
+![Global route demand over capacity per gcell, summed over M2 to M7, of run full-17, with the bank outlines](doc/edec_congestion.png)
 
 The design is not signed off. Its RTL is frozen, and run full-17 took it
 from a clean checkout to a routed GDS, with 1,082 router markers left and
@@ -123,9 +125,10 @@ netlist is written. Each branch logs to `build/ci/`, both logs are printed at
 the end, and CI fails when either branch fails. CI skips the routability
 inflation of global placement and the setup repair after placement to save
 time, so placed timing and congestion are judged on `make place`. A
-clean CI run with an empty HOME took 24 minutes (1,453 s) at commit d33a6f8,
-at a load average of about 13 on the 15 cores, against the 20-minute aim.
-The flow branch set that time, and its global placement alone took 9 minutes.
+clean CI run with an empty HOME took 15 minutes (926 s) at commit 7659dda,
+under `nice -n 10` beside the synthesis and placement of run full-18 on the
+same 15 cores, within the 20-minute aim. The flow branch set that time,
+and its global placement took 97 s.
 
 ## Sign-off
 
@@ -185,7 +188,7 @@ block for the chip top.
 | `make cut-demand` | nets across cuts of the middle band by unit pair against the tracks of each layer (`CUT_DEMAND_DB`, default `5_1_grt.odb`) |
 | `make path-classes` | failing endpoints by path class at one corner, with a SPEF or a global route estimate |
 | `make open-runs` | the bench runs that the frozen RTL fails |
-| `make layout-image`, `make routed-image` | the layout pictures in `doc/` |
+| `make layout-image`, `make routed-image`, `make congestion-image` | the placed, routed and congestion pictures in `doc/` (`IMAGE_RUN` names the run in the title) |
 
 A stage reruns only when the content of its inputs changes. `build/` holds
 every result and is not part of the repository. Runs repeat exactly only at
