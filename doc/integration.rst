@@ -356,9 +356,12 @@ section 2.3. The chip top lands its bumps or its own grid on them.
 The sign-off's static drop analysis assumes a bump of each rail every 50 um
 in both directions over the core (estimate). The rows of bumps are at
 y = 27.160 um and then every 50 um, six rows. The ``VDD`` bumps start at
-x = 14.660 um and the ``VSS`` bumps at x = 27.160 um, so the rails are offset
-by 12.5 um in x, and each rail has eight bumps a row. Each bump feeds the M9
-strap of its rail nearest to it, which gives 48 feed points a rail. The
+x = 14.660 um and the ``VSS`` bumps at x = 39.660 um, so the rails are offset
+by half a pitch (25 um) in x, with eight ``VDD`` and seven ``VSS`` bumps a
+row. Each bump feeds the M9 strap of its rail nearest to it, which gives 48
+``VDD`` and 42 ``VSS`` feed points. The sign-off run of full-17 was made
+with the ``VSS`` bumps at x = 27.160 um, an offset of 12.5 um, which the
+script gave until commit daf2ab1. The
 points are written by ``scripts/power_sources.tcl`` into
 ``signoff/edec_power.toml``, and the analysis feeds the grid at these points
 only. A top with a coarser bump pitch or fewer bumps over the block has to

@@ -58,7 +58,7 @@ puts $stream "# Feed points of the static drop analysis, one for each bump of a 
 puts $stream "# on a 50 um pitch, on the nearest M9 strap of that rail."
 puts $stream ""
 puts $stream "\[power\]"
-foreach {net_name shift} {VDD 0.0 VSS 0.5} {
+foreach {net_name shift} {VDD 0.0 VSS 1.0} {
   set straps [strap_list $net_name]
   set points {}
   for {set y [expr {$core_y1 + $bump_pitch / 2}]} {$y < $core_y2} {set y [expr {$y + $bump_pitch}]} {
