@@ -287,69 +287,6 @@ foreach net [$block getNets] {
 puts "clock tree: $stray_count registers moved from branch nets to leaf buffers"
 
 # ----------------------------------------------------------------------------
-# Port register taps
-# ----------------------------------------------------------------------------
-# The port registers sit beside their pins, and those at the west edge end
-# late on the tree, up to 80 ps after the register mean at SS in run
-# full-17, where sign-off allows 62.5 ps. A leaf that clocks port registers
-# more than port_late after the mean is fed by a BUFx16f tap beside the
-# branch buffer two levels up, or three if it is more than port_very_late
-# behind. A leaf wired straight to the higher net slows that net instead.
-set port_late       30.0
-set port_very_late  70.0
-set port_tap_buffer BUFx16f_ASAP7_75t_L
-set data_ports [lmap port [all_inputs] {
-  if {[get_full_name $port] in {core_clk ahb_clk core_rst_n ahb_rst_n scan_en scan_mode}} continue
-  set port
-}]
-set port_leaves [dict create]
-foreach pin [concat [get_fanout -from $data_ports -endpoints_only -flat] \
-                    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
-  if {[$pin is_top_level_port]} continue
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {$inst eq "NULL" || [$inst isBlock]} continue
-  set clock_pin [$inst findITerm CLK]
-  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-  set leaf_net [$clock_pin getNet]
-  if {[[lindex [clock_branch_of_net $leaf_net] end] getName] ne "core_clk"} continue
-  set driver [driver_iterm $leaf_net]
-  if {$driver eq "" || [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
-  dict set port_leaves [$leaf_net getName] registers [$inst getName] $inst
-  dict set port_leaves [$leaf_net getName] buffer [$driver getInst]
-}
-
-estimate_parasitics -placement
-set register_mean [mean_register_arrival [concat $gated_sample $free_sample] slow]
-set tap_master    [[ord::get_db] findMaster $port_tap_buffer]
-set taps          [dict create]
-dict for {name leaf} $port_leaves {
-  set offset [expr {[mean_register_arrival [dict values [dict get $leaf registers]] slow] - $register_mean}]
-  if {$offset <= $port_late} continue
-  set buffer [dict get $leaf buffer]
-  set branch [clock_branch_of_net [[$buffer findITerm A] getNet]]
-  set level  [expr {min($offset > $port_very_late ? 3 : 2, [llength $branch] - 2)}]
-  if {$level < 1} continue
-  set feed   [lindex $branch $level]
-  if {![dict exists $taps [$feed getName]]} {
-    set index  [expr {[dict size $taps] + 1}]
-    set beside [[driver_iterm [lindex $branch [expr {$level - 1}]]] getInst]
-    set tap    [odb::dbInst_create $block $tap_master port_clock_tap_$index]
-    $tap setLocation {*}[$beside getLocation]
-    $tap setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block port_clock_tap_net_$index]
-    $tap_net setSigType CLOCK
-    [$tap findITerm Y] connect $tap_net
-    [$tap findITerm A] connect $feed
-    dict set taps [$feed getName] $tap_net
-  }
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [dict get $taps [$feed getName]]
-  puts [format "port tap: %s %+.1f ps behind the mean, fed %d levels up" $name $offset $level]
-}
-puts "port tap: [dict size $taps] taps for [dict size $port_leaves] port register leaves"
-
-# ----------------------------------------------------------------------------
 # SRAM clock lead
 # ----------------------------------------------------------------------------
 # Each bank's clock pin is driven by its own buffer beside the pin, fed from
@@ -471,6 +408,72 @@ for {set level 0} {$level < [llength $reset_branch]} {incr level} {
 }
 puts [format "reset clock: level %d, synchroniser %.1f ps, register mean %.1f ps at the slow corner" \
   $level $reset_arrival $register_mean]
+
+# ----------------------------------------------------------------------------
+# Port register taps
+# ----------------------------------------------------------------------------
+# The taps come after the SRAM clock lead and the reset clock, whose buffers
+# load the branches above the west leaves. Placed before them in run
+# full-18, the taps left 112 port registers 63 to 82 ps late at SS.
+# The port registers sit beside their pins, and those at the west edge end
+# late on the tree, up to 80 ps after the register mean at SS in run
+# full-17, where sign-off allows 62.5 ps. A leaf that clocks port registers
+# more than port_late after the mean is fed by a BUFx16f tap beside the
+# branch buffer two levels up, or three if it is more than port_very_late
+# behind. A leaf wired straight to the higher net slows that net instead.
+set port_late       30.0
+set port_very_late  70.0
+set port_tap_buffer BUFx16f_ASAP7_75t_L
+set data_ports [lmap port [all_inputs] {
+  if {[get_full_name $port] in {core_clk ahb_clk core_rst_n ahb_rst_n scan_en scan_mode}} continue
+  set port
+}]
+set port_leaves [dict create]
+foreach pin [concat [get_fanout -from $data_ports -endpoints_only -flat] \
+                    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  if {[$pin is_top_level_port]} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {$inst eq "NULL" || [$inst isBlock]} continue
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+  set leaf_net [$clock_pin getNet]
+  if {[[lindex [clock_branch_of_net $leaf_net] end] getName] ne "core_clk"} continue
+  set driver [driver_iterm $leaf_net]
+  if {$driver eq "" || [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+  dict set port_leaves [$leaf_net getName] registers [$inst getName] $inst
+  dict set port_leaves [$leaf_net getName] buffer [$driver getInst]
+}
+
+estimate_parasitics -placement
+set register_mean [mean_register_arrival [concat $gated_sample $free_sample] slow]
+set tap_master    [[ord::get_db] findMaster $port_tap_buffer]
+set taps          [dict create]
+dict for {name leaf} $port_leaves {
+  set offset [expr {[mean_register_arrival [dict values [dict get $leaf registers]] slow] - $register_mean}]
+  if {$offset <= $port_late} continue
+  set buffer [dict get $leaf buffer]
+  set branch [clock_branch_of_net [[$buffer findITerm A] getNet]]
+  set level  [expr {min($offset > $port_very_late ? 3 : 2, [llength $branch] - 2)}]
+  if {$level < 1} continue
+  set feed   [lindex $branch $level]
+  if {![dict exists $taps [$feed getName]]} {
+    set index  [expr {[dict size $taps] + 1}]
+    set beside [[driver_iterm [lindex $branch [expr {$level - 1}]]] getInst]
+    set tap    [odb::dbInst_create $block $tap_master port_clock_tap_$index]
+    $tap setLocation {*}[$beside getLocation]
+    $tap setPlacementStatus PLACED
+    set tap_net [odb::dbNet_create $block port_clock_tap_net_$index]
+    $tap_net setSigType CLOCK
+    [$tap findITerm Y] connect $tap_net
+    [$tap findITerm A] connect $feed
+    dict set taps [$feed getName] $tap_net
+  }
+  set input [$buffer findITerm A]
+  $input disconnect
+  $input connect [dict get $taps [$feed getName]]
+  puts [format "port tap: %s %+.1f ps behind the mean, fed %d levels up" $name $offset $level]
+}
+puts "port tap: [dict size $taps] taps for [dict size $port_leaves] port register leaves"
 
 source $flow_dir/scan_reorder.tcl
 

@@ -291,3 +291,67 @@ The threshold voltage repair of section 2.6 ran on full-17 only, and its
 extraction is the flow's, not sign-off's. Run full-18 (commit 7659dda)
 rebuilds the block from a clean checkout with every change of this record
 and is the first to check them after routing.
+
+5 Run full-18
+=============
+
+Run full-18 runs ``make signoff FLOW_THREADS=8 ROUTE_THREADS=12`` in a clean
+clone at commit 7659dda, with every change of this record. Its placement
+equals place-e6 (setup -134.8 ps, TNS -32,138.0 ps at the same scripts).
+After the clock tree stage setup read -27.7 ps (one endpoint) and hold
++7.4 ps, with the placement estimate. ``scripts/clock_pins.tcl`` on its
+``4_cts.odb`` gave the figures in the following table, against the same
+script on full-17's ``4_cts.odb``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, placement estimate
+     - full-17
+     - full-18
+   * - Clock pin slew at TT, worst, pins over 60 ps
+     - 108.9 ps, 16
+     - 51.6 ps, 0
+   * - Port registers outside 62.5 ps of the mean at SS, worst
+     - 97, 76.8 ps
+     - 112, 82.1 ps
+   * - Insertion at SS
+     - 198.4 to 571.5 ps
+     - 206.9 to 596.6 ps
+
+The leaf clusters of 20 within 30 um took the worst clock pin slew below
+the limit on the estimate. The port registers outside the window are all
+the save/restore engine's, at the north-west corner of the band (x = 10
+to 98 um, y = 230 um), 63 to 82 ps late. The tap step had measured their
+leaves less than 30 ps behind the mean and left them untapped, so the
+later steps of the stage moved them, which is not yet explained.
+
+Run cts-18b built the tree again on full-18's placed database with the
+port register taps moved after the SRAM clock lead and the reset clock,
+whose buffers load the branches above the west leaves. The results are
+given in the following table, with the same script and estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, placement estimate
+     - full-18
+     - cts-18b
+   * - Port registers outside 62.5 ps of the mean at SS, worst
+     - 112, 82.1 ps
+     - 2, 68.9 ps
+   * - Port registers outside 62.5 ps of the mean at TT, worst
+     - 101, 69.5 ps
+     - 0, 59.1 ps
+   * - Clock pin slew at TT, worst, pins over 60 ps
+     - 51.6 ps, 0
+     - 51.6 ps, 0
+   * - Setup and hold after the stage's repair
+     - -27.7 ps, +7.4 ps
+     - -12.6 ps, +9.3 ps
+   * - Least SRAM clock lead at FF, at the lead step
+     - 57.4 ps
+     - 55.1 ps
+
+The flow takes the later taps from commit after 65a45c2. Full-18 itself
+keeps its own tree, since it was started at 7659dda.
