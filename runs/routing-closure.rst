@@ -353,5 +353,5 @@ given in the following table, with the same script and estimate.
      - 57.4 ps
      - 55.1 ps
 
-The flow takes the later taps from commit after 65a45c2. Full-18 itself
-keeps its own tree, since it was started at 7659dda.
+The flow builds the tree this way from commit e1a84c1. Full-18 keeps its
+own tree, since it was started at 7659dda.
