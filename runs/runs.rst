@@ -243,3 +243,15 @@ y = 95 to 225 um, where full-17's router left most of its markers.
      - unchanged
      - 23,562
      - Placement from the data flow
+   * - full-18
+     - 7659dda, clean clone
+     - 14
+     - clock tree; global route at the new adjustments still running when recorded
+     - -27.7 (tree)
+     - -27.7
+     - +7.4 (tree)
+     - not yet recorded
+     - not routed
+     - not routed
+     - 24,188 (tree)
+     - Placement from the data flow
