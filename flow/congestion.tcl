@@ -15,8 +15,10 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 # The clock and scan enable are single nets of over ten thousand pins until
-# their trees are built, so they are left out of the estimate.
-global_route -allow_congestion -verbose -congestion_iterations 10 \
+# their trees are built, so they are left out of the estimate. Two extra
+# iterations give the overflow by which runs/routing-closure.rst compares
+# placements.
+global_route -allow_congestion -verbose -congestion_iterations 2 \
   -skip_large_fanout_nets 1000 \
   -congestion_report_file $build_dir/congestion_markers.rpt
 

@@ -19,8 +19,10 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 # Overflow left after the router's iterations is reported and left to the
-# detailed router rather than stopping the flow.
-global_route -verbose -congestion_iterations 20 -allow_congestion \
+# detailed router rather than stopping the flow. Five extra iterations are
+# enough to show it: in run full-18 nineteen of them took two hours at these
+# adjustments, left the overflow, and the router then started a second round.
+global_route -verbose -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $build_dir/5_1_congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1

@@ -355,3 +355,20 @@ given in the following table, with the same script and estimate.
 
 The flow builds the tree this way from commit e1a84c1. Full-18 keeps its
 own tree, since it was started at 7659dda.
+
+Full-18's global route at the new adjustments ran its nineteen extra
+iterations from 16:42 to about 18:25 without removing the overflow, then
+took the non-default rules off two clock nets and started a second round,
+in which it was when this record was written.
+
+::
+
+    [INFO GRT-0102] Start extra iteration 19/20
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_2_1_1_core_clk_regs
+    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: clknet_0_core_clk_regs
+    [INFO GRT-0102] Start extra iteration 1/20
+
+The global route stage now runs five extra iterations and
+``flow/congestion.tcl`` two, the count by which section 3 compares the
+placements, since more of them did not remove the overflow and took hours.
+Full-18 has no global route result, detailed route or sign-off yet.
