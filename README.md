@@ -125,10 +125,9 @@ netlist is written. Each branch logs to `build/ci/`, both logs are printed at
 the end, and CI fails when either branch fails. CI skips the routability
 inflation of global placement and the setup repair after placement to save
 time, so placed timing and congestion are judged on `make place`. A
-clean CI run with an empty HOME took 15 minutes (926 s) at commit 7659dda,
-under `nice -n 10` beside the synthesis and placement of run full-18 on the
-same 15 cores, within the 20-minute aim. The flow branch set that time,
-and its global placement took 97 s.
+clean CI run with an empty HOME took 13.5 minutes (809 s) at commit
+94d6907, under `nice -n 10` beside the global route of run full-18 on the
+same 15 cores, within the 20-minute aim. The flow branch set that time.
 
 ## Sign-off
 
