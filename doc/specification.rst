@@ -1119,8 +1119,9 @@ the ERROR response, and registers held in the AHB domain answer OKAY.
 7.5 Scan
 --------
 
-Full scan uses eight chains balanced to within one flop, about 2,100 flops a
-chain (estimate), stitched by placement. The AHB flops share a chain with core
+Full scan uses eight chains balanced to within one flop, stitched by
+placement. At 14 banks a chain holds 3,058 or 3,059 flops (floorplan check of
+run full-17). The AHB flops share a chain with core
 flops behind one lockup latch. In scan shift the reset synchronizers are
 bypassed by ``scan_mode`` and every clock gate is opened by ``scan_en``. No
 chain ends on a synchronizer's first stage.
@@ -1171,7 +1172,8 @@ pin channel of about 16 um. A row of eight banks with four channels is
 8 x 33.25 + 4 x 16 = 330 um wide, inside the 370 um core. Column station c
 sits in the middle band between pair c of the north row and pair c of the
 south row, so no bank is more than one bank height from its station. The
-middle band is about 130 um tall (308 - 2 x 84 = 140 um less margins).
+middle band is about 130 um tall (308 - 2 x 84 = 140 um less margins) in
+this estimate, and 148.7 um in the frozen outline.
 
 The lanes and their bit FIFOs are at the east end of the band beside the
 parser ports. The tile-data input stage and the save/restore engine are at
@@ -1220,7 +1222,8 @@ The grid is M1 and M2 rails, M5 and M6 straps, M7 straps inside the block's
 own M7 tracks, and M8 and M9 straps, with the supply pins on M9. The static IR
 drop limit is 3% per rail. The analysis feeds each rail at points on M9 at an
 assumed 50 um bump pitch, and adds 4 mW for each SRAM at 800 MHz (estimate
-from an abstract model), 56 mW for the fourteen banks. The strap widths,
+from an abstract model) to the SRAM's own Liberty power, which gave 92.5 mW
+for the fourteen banks in the sign-off run of full-17. The strap widths,
 pitches and places are given in the Merula-EDEC floorplan note, section 6,
 and the bump places and the measured drop in the Merula-EDEC integration
 notes, section 5.
