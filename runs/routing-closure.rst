@@ -280,6 +280,33 @@ the lanes' loops and the save/restore engine's ports were short, but no
 placement of this record reached a global route without overflow at the
 new adjustments.
 
+Place-e6's placement was also routed globally by the same probe at two
+looser sets of adjustments, to see how far the placements stand from the
+gate. The results are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offered share of M2, M3, M4, M5 to M7
+     - Overflow (gcell edges)
+     - Band markers
+   * - 75%, 75%, 85%, 90% (full-17's global route)
+     - 360
+     - 131
+   * - 60%, 70%, 78%, 82%
+     - 8,678
+     - 3,271
+   * - 50%, 65%, 70%, 75% (the flow's)
+     - 44,080
+     - 7,416
+
+At full-17's adjustments the placement routes globally almost without
+overflow, as full-17's did, and the detailed router then failed at 79% of
+M4 and 82% of M6. Between that and the flow's gate lies a factor of about
+120 in overflow, so the gate asks for a placement or a structure that
+removes a large share of the band's wire demand, which nothing tried here
+did.
+
 4 Not checked
 =============
 
