@@ -18,10 +18,9 @@ set_dont_use [get_lib_cells $dont_use_cells]
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-# Overflow left after the router's iterations is reported and left to the
-# detailed router rather than stopping the flow. Five extra iterations are
-# enough to show it: in run full-18 nineteen of them took two hours at these
-# adjustments, left the overflow, and the router then started a second round.
+# Overflow left after five extra iterations is reported and left to the
+# detailed router rather than stopping the flow. Run full-18 spent two hours
+# on nineteen more at a stricter set of adjustments without removing it.
 global_route -verbose -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $build_dir/5_1_congestion.rpt
 estimate_parasitics -global_routing
