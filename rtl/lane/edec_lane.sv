@@ -149,6 +149,7 @@ module edec_lane
   logic [1:0]                request_wanted;
   logic [1:0]                request_taken;
   logic [1:0]                initialize;
+  logic [1:0]                initialize_pending;
   logic [1:0]                context_ready;
   logic [1:0]                thread_quiet;
   logic [1:0]                row_write;
@@ -206,22 +207,23 @@ module edec_lane
     );
 
     edec_lane_context thread_control (
-      .clock          (clock),
-      .reset          (reset),
-      .head_context   (head_valid[t] && (head_mode[t] == MODE_CONTEXT)),
-      .head_flags     (head_slot[t]),
-      .thread_quiet   (thread_quiet[t]),
-      .request_taken  (request_taken[t]),
-      .switch_done    (switch_done_valid && (switch_done_thread == {1'(LANE), 1'(t)})),
-      .restart_done   (tile_restart_done[t]),
-      .bits_ready     (bits_ready[t]),
-      .context_taken  (dequeue[t]),
-      .running        (running[t]),
-      .state          (thread_state[t]),
-      .request_wanted (request_wanted[t]),
-      .tile_restart   (tile_restart[t]),
-      .initialize     (initialize[t]),
-      .context_ready  (context_ready[t])
+      .clock              (clock),
+      .reset              (reset),
+      .head_context       (head_valid[t] && (head_mode[t] == MODE_CONTEXT)),
+      .head_flags         (head_slot[t]),
+      .thread_quiet       (thread_quiet[t]),
+      .request_taken      (request_taken[t]),
+      .switch_done        (switch_done_valid && (switch_done_thread == {1'(LANE), 1'(t)})),
+      .restart_done       (tile_restart_done[t]),
+      .bits_ready         (bits_ready[t]),
+      .context_taken      (dequeue[t]),
+      .running            (running[t]),
+      .state              (thread_state[t]),
+      .request_wanted     (request_wanted[t]),
+      .tile_restart       (tile_restart[t]),
+      .initialize         (initialize[t]),
+      .initialize_pending (initialize_pending[t]),
+      .context_ready      (context_ready[t])
     );
   end
 
@@ -262,14 +264,18 @@ module edec_lane
   assign take_has_row  = take_kind == KIND_SYMBOL;
   assign current_reads = take_has_row && !match_found[phase];
 
+  logic current_bits;
+
+  assign current_bits = bits_ready[phase] && !initialize_pending[phase];
+
   // A symbol waits while its row is only in a write queued before the
   // history, and while its own slot still holds a row not yet written.
   always_comb begin
     case (take_kind)
       KIND_CONTEXT: current_allowed = context_ready[phase];
       KIND_ERROR:   current_allowed = 1'b1;
-      KIND_LITERAL: current_allowed = bits_ready[phase];
-      default:      current_allowed = bits_ready[phase]
+      KIND_LITERAL: current_allowed = current_bits;
+      default:      current_allowed = current_bits
                                    && slot_free[phase]
                                    && !(current_reads && write_conflict[phase]);
     endcase

@@ -23,6 +23,7 @@ module edec_lane_context
   output logic       request_wanted,
   output logic       tile_restart,
   output logic       initialize,
+  output logic       initialize_pending,
   output logic       context_ready
 );
 
@@ -38,7 +39,6 @@ module edec_lane_context
   logic       switch_outstanding;
   logic       request_made;
   logic       restart_outstanding;
-  logic       restart_seen;
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -47,10 +47,13 @@ module edec_lane_context
       switch_outstanding  <= 1'b0;
       request_made        <= 1'b0;
       restart_outstanding <= 1'b0;
-      restart_seen        <= 1'b0;
+      initialize_pending  <= 1'b0;
       tile_restart        <= 1'b0;
     end else begin
       tile_restart <= 1'b0;
+      if (initialize) begin
+        initialize_pending <= 1'b0;
+      end
       case (step)
         STEP_IDLE: begin
           if (head_context) begin
@@ -63,8 +66,10 @@ module edec_lane_context
             switch_outstanding  <= head_flags[FLAG_SAVE] | head_flags[FLAG_RESTORE];
             request_made        <= 1'b0;
             restart_outstanding <= head_flags[FLAG_RESTART];
-            restart_seen        <= 1'b0;
             tile_restart        <= head_flags[FLAG_RESTART];
+            if (head_flags[FLAG_RESTART]) begin
+              initialize_pending <= 1'b1;
+            end
           end
         end
         STEP_SWITCH: begin
@@ -75,9 +80,6 @@ module edec_lane_context
             switch_outstanding <= 1'b0;
           end
           if (restart_done) begin
-            restart_seen <= 1'b1;
-          end
-          if (initialize) begin
             restart_outstanding <= 1'b0;
           end
           if (!switch_outstanding && !restart_outstanding) begin
@@ -96,8 +98,12 @@ module edec_lane_context
     end
   end
 
+  // The decoder is loaded from the new tile once the discard has ended and
+  // its first bits are in, which can be after the context-complete word, so
+  // the word never waits for tile data. The thread's next symbol waits for
+  // the load.
   assign request_wanted = (step == STEP_SWITCH) && switch_outstanding && !request_made;
-  assign initialize     = (step == STEP_SWITCH) && restart_outstanding && restart_seen && bits_ready;
+  assign initialize     = initialize_pending && !restart_outstanding && bits_ready;
   assign context_ready  = step == STEP_FINISH;
 
   always_comb begin
