@@ -10,7 +10,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 PYTHON       ?= python3
 
-.PHONY: all ci ci-function ci-flow ci-four-state model-test lint bench mutants open-runs early signoff own-checks clean
+.PHONY: all ci ci-function ci-flow ci-four-state model-test lint bench mutants early signoff own-checks clean
 
 all: place
 
@@ -38,10 +38,6 @@ bench:
 
 mutants:
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants,coverage --out build/signoff/mutants
-
-# Bench runs of clauses that the frozen RTL misses, listed in signoff/pending
-open-runs:
-	$(FLOW_ROOT)/scripts/open_runs.sh
 
 # ----------------------------------------------------------------------------
 # Early sign-off on the placed database

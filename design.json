@@ -75,7 +75,8 @@
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=resets +seed=3",
       "+test=errors +seed=1",
-      "+test=errors +seed=2"
+      "+test=errors +seed=2",
+      "+test=restart +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -93,6 +93,12 @@ The runs and what each checks are given in the following table.
        register and a size other than a word. An ``ERROR`` event and a
        counter event in the core cycle of their clear (section 1.3).
      - The offsets at which reads and clears change outcome
+   * - restart
+     - Every thread ends a tile and restarts on a tile whose beats are all
+       held. Each context-complete word must come within 2,000 cycles while
+       the beats are held, and every result must be correct once they are
+       sent.
+     -
 
 The runs with random traffic are repeated with different seeds as long as the
 total stays within the limits above.
@@ -183,22 +189,26 @@ taken, so a thread waits with bits that its next symbol may not need. The
 specification, section 5.3, speaks only of a symbol that needs bits the FIFO
 does not hold. This is not tested, and stands as an open question on the RTL.
 
-1.5 Open runs
--------------
-
-A run that checks a clause the frozen RTL misses stays out of the signoff
-list, whose runs must all pass for the mutants. ``scripts/open_runs.sh``
-(``make open-runs``) builds the RTL bench with Verilator and runs them. It
-fails while any of them fails, and is listed as ``open_runs`` in
-``signoff/pending``.
+1.5 Restart run
+---------------
 
 The run ``+test=restart`` ends a tile on all four threads and restarts each
 on a tile whose beats are all held. The interface specification, section
 2.3, says that the context-complete word does not wait for the next tile's
-data. The RTL initializes the decoder from the first bits of the new tile
-before it returns the word, so no word came in 2,000 cycles and the run
-fails. Once the beats are sent, every result is correct. A source that sends
-the next tile only after the context-complete word would deadlock the thread.
+data, so the run fails when a thread returns no word in 2,000 cycles while
+its beats are held. It then sends the beats and checks every result.
+
+Up to commit 96821f7 the lane loaded the decoder from the new tile's first
+15 bits before it returned the word. No word came on any of the four
+threads, and the run was kept out of the signoff list. A source that sends
+the next tile only after the word would have deadlocked the thread. Since
+commit a3b21ee the word follows the switch and the discard of the old tile,
+and the decoder is loaded once the new tile's bits are in, before the
+thread's next symbol. The run passes there and is one of the twelve runs of
+the signoff list, so it counts for coverage and mutants. Seeds 2 to 5 of the
+run also pass. A scratch copy of the run that puts a second context command
+behind the restart (a second restart, a command with no flag, a save alone,
+or a restart after one literal of the held tile) passed in seeds 1 and 2.
 
 1.6 Surviving mutants
 ---------------------
@@ -293,9 +303,6 @@ following table with the bad input on which each was seen to fail.
      - The latency run on the RTL and on the routed netlist, whose read
        latencies must agree bank by bank at 5 cycles.
      - a missing netlist, a station register with its clock pin tied low
-   * - ``scripts/open_runs.sh`` (``open-runs``)
-     - The bench runs that the frozen RTL fails (section 1.5).
-     - fails now, on the RTL
    * - ``scripts/path_classes.tcl`` (``path-classes``)
      - A report rather than a target. It times one corner of a database
        under the functional constraints, with a SPEF or a global route
@@ -439,9 +446,10 @@ run, and the runs are recorded in the run table.
      - Every control output is known after reset. 310 of 24,475 flops stay
        unknown, all in the five registers of section 2.1, on both netlists.
      - four-state on full-17's synthesized and routed netlists
-   * - Open runs
-     - ``+test=restart`` fails (section 1.5).
-     - open-runs at commit e011db5
+   * - Restart run
+     - Fails at commit 96821f7, with no context-complete word on any thread.
+       Passes at commit a3b21ee (section 1.5).
+     - open-runs at commit 96821f7, signoff bench at commit a3b21ee
 
 The own checks of run full-17's routed netlist are recorded in
 runs/signoff-run.rst. The bench checks the switching-cycle counters only as

@@ -29,7 +29,11 @@ the frozen core of 380.106 x 316.710 um (die 384.426 x 321.030 um), set in
 `flow/settings.tcl` (run full-14b). A later RTL change needs a reason from a
 report, a review or a failing test. Since commit d83351b synthesis maps
 the RTL's arrays to flops before its generic passes, which gives 139,921
-cells and 56,976 um2 from the same RTL (run full-15).
+cells and 56,976 um2 from the same RTL (run full-15). Commit a3b21ee changed
+the lane for the bench's restart run, which failed because the
+context-complete word of a restart waited for the next tile's data. The word
+no longer waits, and the run is in the bench list (doc/verification.rst,
+section 1.5). No routed run has this change yet.
 
 ## Targets and results
 
@@ -98,9 +102,7 @@ after three attempts (runs/routing.rst). The cell count is 2.8 times the
 planned 50,000. The four surviving mutants are argued equivalent in
 doc/verification.rst, section 1.6. The bench places an `ERROR` event and a
 counter event in the core cycle of their clear and finds the specified
-outcomes (section 1.3). A bench run of a restart whose next tile has no
-data yet fails on the frozen RTL, which waits for that data before its
-context-complete word, and is listed as `open_runs` (section 1.5). The hand-off
+outcomes (section 1.3). The hand-off
 views build from full-17's final files and pass their checks, but no
 release has been made.
 
@@ -186,7 +188,6 @@ block for the chip top.
 | `make read-latency` | bank-by-bank read latency of RTL and netlist |
 | `make cut-demand` | nets across cuts of the middle band by unit pair against the tracks of each layer (`CUT_DEMAND_DB`, default `5_1_grt.odb`) |
 | `make path-classes` | failing endpoints by path class at one corner, with a SPEF or a global route estimate |
-| `make open-runs` | the bench runs that the frozen RTL fails |
 | `make layout-image`, `make routed-image`, `make congestion-image` | the placed, routed and congestion pictures in `doc/` (`IMAGE_RUN` names the run in the title) |
 
 A stage reruns only when the content of its inputs changes. `build/` holds
