@@ -947,8 +947,13 @@ request with the thread. For a switch with both save and restore, the engine
 writes restore row r only after its save read of row r has been granted.
 While a thread switches, only its decode state is clock gated. Its command
 queue and bit FIFO keep taking commands and tile data, and the other thread of
-the lane runs on. When the switch and the restart are complete, the lane
-returns one context-complete word.
+the lane runs on. When the switch is complete and a restart has discarded
+the old tile up to its ``td_tlast`` beat, the lane returns one
+context-complete word. The word does not wait for the next tile's data. The
+decoder is initialized from the new tile (section 5.1) once the discard has
+ended and the thread's bit FIFO reports its bits ready, which can be after
+the word. The thread's next symbol or literal waits for that initialization
+as any decode waits for its bits.
 
 
 5 AV1 arithmetic
@@ -964,8 +969,9 @@ p(N - 1) = 0, and c the CDF's count.
 5.1 Decoder initialization
 --------------------------
 
-A restart sets rng = 32,768 and W = 32,767 XOR b, where b is the first 15 bits
-of the tile as a number, most significant bit first (section 8.2.2 of the AV1
+After a restart, and before the first symbol of the new tile, the lane sets
+rng = 32,768 and W = 32,767 XOR b, where b is the first 15 bits of the tile as
+a number, most significant bit first (section 8.2.2 of the AV1
 specification).
 
 5.2 Search
