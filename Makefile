@@ -28,8 +28,18 @@ model-test:
 # ----------------------------------------------------------------------------
 # RTL and bench
 # ----------------------------------------------------------------------------
+# Verilator finds neither the clock gate cell nor the SRAM in the RTL, so
+# the cell comes from Liberty and the SRAM from the four-state model.
+LINT_MODELS := build/lint
+
 lint:
-	verilator --lint-only -Wall -Wno-fatal --top-module edec $(RTL_SOURCES) \
+	mkdir -p $(LINT_MODELS)
+	$(PYTHON) tests/gate_sim/verilator_models.py \
+	  --sources     $(RTL_SOURCES) \
+	  --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM \
+	  --cells-out   $(LINT_MODELS)/cells.v
+	verilator --lint-only -Wall -Wno-fatal --top-module edec \
+	  $(LINT_MODELS)/cells.v tests/four_state/fakeram7_256x256.v $(RTL_SOURCES) \
 	  > build/lint.log 2>&1; grep -c '%Warning' build/lint.log || true
 	@! grep -q '%Error' build/lint.log
 
@@ -118,4 +128,4 @@ four-state-final: $(FLOW_BUILD)/6_final.v
 	FOUR_STATE_OUT=$(FLOW_ROOT)/build/four_state/final $(MAKE) four-state FOUR_STATE_NETLIST=$(FLOW_BUILD)/6_final.v
 
 clean:
-	rm -rf build/flow build/signoff build/lint.log
+	rm -rf build/flow build/signoff build/lint build/lint.log
