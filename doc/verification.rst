@@ -214,9 +214,13 @@ or a restart after one literal of the held tile) passed in seeds 1 and 2.
 ---------------------
 
 ``signoff`` draws 30 mutants over all modules and 20 in control logic. Four
-of them survived at commit 991852d and replaced none, as no proof finished
-on the flat block. Each changes no port in any cycle, for the reasons in the
-following table, so no test can catch it.
+of them survived at commit a2f7ebe, where the restart run joined the list.
+Mutants 17, 28, 94 and 99 were proved equivalent and replaced. Mutant 17 had
+survived at commit 991852d, where no proof finished on the flat block, and
+its replacement 31 survived. Mutants 98, 103 and 110 are the survivors 97,
+102 and 109 of that commit under new numbers. Each survivor changes no result
+or transfer at any port, for the reasons in the following table, so no test
+can catch it.
 
 .. list-table::
    :header-rows: 1
@@ -225,28 +229,28 @@ following table, so no test can catch it.
    * - Mutant
      - Change
      - Why no port can see it
-   * - 17
-     - Reset value of bit 59 of the engine's return register (``g_return[2]``)
-       inverted
-     - The return register differs only while the core is in reset. Reset
-       opens the clock gates of the engine's row buffer, so its rows take bit
-       59 set, where the RTL clears them. A save beat is sent only from a row
-       that a read has written since the reset, because the buffer's write
-       and send pointers both reset to row 0 and a beat is counted only when
-       its row is written. No lane reads this register.
-   * - 97
+   * - 31
+     - Reset of ``stage_kind[3]`` in lane 1 lost (the reset writes stage 2
+       in its place)
+     - Every use of a stage's kind is qualified by its ``stage_valid``, which
+       keeps its reset, except the result word. A power-up kind in stage 3
+       passes down the pipeline as a bubble and can reach ``sym1_data`` only
+       in a cycle after the core reset in which ``sym1_valid`` is low, when
+       no transfer takes place (interface specification, section 1.2). From
+       a zero power-up state nothing changes.
+   * - 98
      - Reset of ``queue_bank`` in lane 0's command queue lost
      - An entry is read at the head only while the queue holds it, after the
        write that filled it. The head's bank leaves the lane in the read
        request register, which the bank arbiter and the column stations use
        only with its valid, and enters the history only on a dequeue.
-   * - 102
+   * - 103
      - Reset of the engine's ``write_request_bank`` lost
      - The restore write request is valid only during a restore, and each
        switch the engine accepts sets the bank to 0 before its first restore
        write. The arbiter uses the bank only with the valid, which keeps its
        reset.
-   * - 109
+   * - 110
      - ``stage_valid[1]`` stuck at 1 in lane 0's ``retry``
      - ``retry`` is ``stage_valid[1] && stage_read[1] && !stage_granted``.
        ``stage_read[0]`` is loaded high only with ``stage_valid[0]`` high, both
@@ -409,6 +413,17 @@ run, and the runs are recorded in the run table.
      - 29 of 30 caught, and 17 of 20 in control logic. The survivors 17, 97,
        102 and 109 are equivalent at the ports (section 1.6).
      - signoff mutants, commit 991852d
+   * - Testbench, 12 runs with the restart run
+     - All pass in ``signoff``, 16 of 16 items. The workload gives 1.862
+       symbols a cycle and the latency run 5 cycles on every bank with a
+       spread of 0. Seeds 2 to 5 of the restart run, 5 to 8 of the hazards
+       run, 2 and 3 of the workload, 4 and 5 of the resets, 3 and 4 of the
+       errors run and seed 2 of the latency run pass outside the list.
+     - signoff bench (3 jobs) and the same bench build, commit a2f7ebe
+   * - Coverage and mutants with the restart run
+     - Coverage 100% of 947 lines and 418 branches. Mutants 29 of 30 and 17
+       of 20, survivors 31, 98, 103 and 110 (section 1.6).
+     - signoff mutants and coverage (3 jobs), commit a2f7ebe
    * - Testbench, coverage and mutants with the tests of sections 1.3 to 1.5
      - Bench 15 of 15 items pass, 14.2 s of simulation. Coverage 100% of
        946 lines and 416 branches. Mutants 29 of 30 and 17 of 20, with the

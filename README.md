@@ -47,7 +47,7 @@ are those of 5a3d369.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | -119.4 ps in sign-off and in the finish stage's report, 1,419 endpoints (missed); -47.5 ps after repair at global route | full-17 |
 | Hold at FF | slack not negative | -9.9 ps in sign-off, 20 endpoints (missed); +14.3 ps at global route | full-17 |
-| Sustained throughput | at least 1.75 symbols a cycle | 1.862 symbols a cycle on the RTL | signoff bench, commit 991852d |
+| Sustained throughput | at least 1.75 symbols a cycle | 1.862 symbols a cycle on the RTL | signoff bench, commit a2f7ebe |
 | Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0, RTL and clock-tree netlist | signoff bench; read-latency on full-14 |
 | Post-route read latency | as on the RTL | 5 cycles on all 14 banks, RTL and routed netlist | read-latency on full-17 |
 | Cells | about 50,000 (estimate), at most 150,000 | 140,910 at synthesis | signoff size, commit 991852d |
@@ -59,8 +59,8 @@ are those of 5a3d369.
 | SRAM clock lead at FF | at least 50 ps | 55.2 to 80.4 ps on all 14 banks, routed and extracted | check-clock-tree on full-17 |
 | Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed) | full-17 |
 | Static IR drop | 3% per rail | 2.66% on VDD, 2.46% on VSS, at the 48 bump points of each rail | signoff ir on full-17 |
-| Coverage | 90% of lines and branches | 100% of 947 lines and 418 branches | signoff, commit 991852d |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff, commit 991852d |
+| Coverage | 90% of lines and branches | 100% of 947 lines and 418 branches | signoff, commit a2f7ebe |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff, commit a2f7ebe |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the stale record row alone, OPEN without it; routing, drc, lvs, slack, clocks and electrical open, 22 checks pass | full-17, sign-off at commit e2e7260 |
 
 ## Status
