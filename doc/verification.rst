@@ -461,6 +461,10 @@ run, and the runs are recorded in the run table.
      - Every control output is known after reset. 310 of 24,475 flops stay
        unknown, all in the five registers of section 2.1, on both netlists.
      - four-state on full-17's synthesized and routed netlists
+   * - Four-state simulation after the restart change
+     - Every control output is known after reset. 54 of 24,475 flops stay
+       unknown, all in four of the registers of section 2.1.
+     - four-state on the synthesized netlist of commit a2f7ebe
    * - Restart run
      - Fails at commit 96821f7, with no context-complete word on any thread.
        Passes at commit a3b21ee (section 1.5).

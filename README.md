@@ -33,7 +33,9 @@ cells and 56,976 um2 from the same RTL (run full-15). Commit a3b21ee changed
 the lane for the bench's restart run, which failed because the
 context-complete word of a restart waited for the next tile's data. The word
 no longer waits, and the run is in the bench list (doc/verification.rst,
-section 1.5). No routed run has this change yet.
+section 1.5). Synthesis at commit a2f7ebe gave 138,769 cells and
+56,814 um2 with the same 24,475 flops, against 139,921 cells and 56,976 um2
+at 96821f7 (`make synth` at each commit). No routed run has this change yet.
 
 ## Targets and results
 
