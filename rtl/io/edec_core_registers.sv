@@ -83,15 +83,20 @@ module edec_core_registers
   logic [NUM_LANES-1:0]        symbol_reg;
   logic [NUM_LANES-1:0]        read_refused_reg;
   logic [NUM_THREADS-1:0]      write_refused_reg;
+  logic [NUM_THREADS-1:0][1:0] thread_state_seen;
   logic [NUM_THREADS-1:0][1:0] thread_state_reg;
   logic [NUM_THREADS-1:0][3:0] error_event_reg;
   logic                        engine_wait_reg;
 
+  // The state passes two registers, as a symbol event does in the lane and
+  // here, so that THREAD_STATE and SWITCH_CYCLES stop at the same cycle as
+  // SYMBOLS0 and SYMBOLS1 in one read.
   always_ff @(posedge clock) begin
     if (reset) begin
       symbol_reg        <= '0;
       read_refused_reg  <= '0;
       write_refused_reg <= '0;
+      thread_state_seen <= '0;
       thread_state_reg  <= '0;
       error_event_reg   <= '0;
       engine_wait_reg   <= 1'b0;
@@ -99,7 +104,8 @@ module edec_core_registers
       symbol_reg        <= event_symbol;
       read_refused_reg  <= event_read_refused;
       write_refused_reg <= event_write_refused;
-      thread_state_reg  <= thread_state;
+      thread_state_seen <= thread_state;
+      thread_state_reg  <= thread_state_seen;
       error_event_reg   <= event_error;
       engine_wait_reg   <= event_engine_wait;
     end

@@ -152,6 +152,8 @@ module edec_lane
   logic [1:0]                initialize_pending;
   logic [1:0]                context_ready;
   logic [1:0]                thread_quiet;
+  logic [1:0]                context_leaves;
+  logic [1:0]                context_presented;
   logic [1:0]                row_write;
   logic [1:0]                history_clear;
   logic [ROW_BITS-1:0]       adapted_row;
@@ -159,6 +161,11 @@ module edec_lane
   logic                      take;
   logic                      take_has_row;
   logic [1:0]                take_kind;
+  logic                      retry;
+  logic                      space_available;
+  logic                      port_present;
+  logic [1:0]                port_kind;
+  logic                      port_thread;
 
   for (genvar t = 0; t < 2; t++) begin : thread
     logic in_flight;
@@ -173,6 +180,12 @@ module edec_lane
     assign thread_quiet[t]  = !in_flight && writes_idle[t];
     assign row_write[t]     = stage_valid[6] && (stage_thread[6] == 1'(t)) && (stage_kind[6] == KIND_SYMBOL);
     assign history_clear[t] = dequeue[t] && (take_kind == KIND_CONTEXT);
+
+    // A context command leaves the queue where any command of the thread
+    // would, though the lane takes it only once the switch is complete.
+    assign context_leaves[t]    = (phase == 1'(t)) && head_valid[t] && (head_mode[t] == MODE_CONTEXT)
+                               && !retry && space_available;
+    assign context_presented[t] = port_present && (port_kind == RESULT_CONTEXT) && (port_thread == 1'(t));
 
     edec_lane_history history (
       .clock                 (clock),
@@ -209,7 +222,7 @@ module edec_lane
     edec_lane_context thread_control (
       .clock              (clock),
       .reset              (reset),
-      .head_context       (head_valid[t] && (head_mode[t] == MODE_CONTEXT)),
+      .context_leaves     (context_leaves[t]),
       .head_flags         (head_slot[t]),
       .thread_quiet       (thread_quiet[t]),
       .request_taken      (request_taken[t]),
@@ -217,6 +230,7 @@ module edec_lane
       .restart_done       (tile_restart_done[t]),
       .bits_ready         (bits_ready[t]),
       .context_taken      (dequeue[t]),
+      .context_presented  (context_presented[t]),
       .running            (running[t]),
       .state              (thread_state[t]),
       .request_wanted     (request_wanted[t]),
@@ -230,8 +244,6 @@ module edec_lane
   // --------------------------------------------------------------------------
   // Dequeue
   // --------------------------------------------------------------------------
-  logic                      space_available;
-  logic                      retry;
   logic [1:0]                current_mode;
   logic [3:0]                current_code;
   logic                      current_reads;
@@ -560,7 +572,10 @@ module edec_lane
     .result_word     (result_word),
     .sym_valid       (sym_valid),
     .sym_ready       (sym_ready),
-    .sym_data        (sym_data)
+    .sym_data        (sym_data),
+    .present         (port_present),
+    .present_kind    (port_kind),
+    .present_thread  (port_thread)
   );
 
   // --------------------------------------------------------------------------

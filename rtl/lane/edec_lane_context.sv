@@ -9,7 +9,7 @@ module edec_lane_context
   input  logic       clock,
   input  logic       reset,
 
-  input  logic       head_context,
+  input  logic       context_leaves,
   input  logic [2:0] head_flags,
   input  logic       thread_quiet,
   input  logic       request_taken,
@@ -17,6 +17,7 @@ module edec_lane_context
   input  logic       restart_done,
   input  logic       bits_ready,
   input  logic       context_taken,
+  input  logic       context_presented,
 
   output logic       running,
   output logic [1:0] state,
@@ -39,7 +40,11 @@ module edec_lane_context
   logic       switch_outstanding;
   logic       request_made;
   logic       restart_outstanding;
+  logic [3:0] words_pending;
 
+  // The context command is taken only at the end of the switch, so the thread
+  // stays switching until its word reaches the result port. With the port
+  // held, several words of one thread can be on their way.
   always_ff @(posedge clock) begin
     if (reset) begin
       step                <= STEP_IDLE;
@@ -49,14 +54,16 @@ module edec_lane_context
       restart_outstanding <= 1'b0;
       initialize_pending  <= 1'b0;
       tile_restart        <= 1'b0;
+      words_pending       <= '0;
     end else begin
-      tile_restart <= 1'b0;
+      tile_restart  <= 1'b0;
+      words_pending <= words_pending + 4'(context_taken && (step == STEP_FINISH)) - 4'(context_presented);
       if (initialize) begin
         initialize_pending <= 1'b0;
       end
       case (step)
         STEP_IDLE: begin
-          if (head_context) begin
+          if (context_leaves) begin
             step <= STEP_DRAIN;
           end
         end
@@ -106,8 +113,11 @@ module edec_lane_context
   assign initialize     = initialize_pending && !restart_outstanding && bits_ready;
   assign context_ready  = step == STEP_FINISH;
 
+  // --------------------------------------------------------------------------
+  // Thread state
+  // --------------------------------------------------------------------------
   always_comb begin
-    if (step != STEP_IDLE) begin
+    if ((step != STEP_IDLE) || (words_pending != 4'd0)) begin
       state = THREAD_SWITCHING;
     end else if (running) begin
       state = THREAD_RUNNING;

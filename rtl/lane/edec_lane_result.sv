@@ -15,7 +15,11 @@ module edec_lane_result (
 
   output logic        sym_valid,
   input  logic        sym_ready,
-  output logic [15:0] sym_data
+  output logic [15:0] sym_data,
+
+  output logic        present,
+  output logic [1:0]  present_kind,
+  output logic        present_thread
 );
 
   // A result is reserved at dequeue and released when the port takes it, nine
@@ -80,18 +84,20 @@ module edec_lane_result (
   // --------------------------------------------------------------------------
   // Port register
   // --------------------------------------------------------------------------
+  logic [15:0] present_word;
+
+  assign present        = port_open && (!queue_empty || result_valid);
+  assign present_word   = queue_empty ? result_word : queue_word[queue_head];
+  assign present_kind   = present_word[15:14];
+  assign present_thread = present_word[12];
+
   always_ff @(posedge clock) begin
     if (reset) begin
       sym_valid <= 1'b0;
       sym_data  <= '0;
     end else if (port_open) begin
-      if (!queue_empty) begin
-        sym_valid <= 1'b1;
-        sym_data  <= queue_word[queue_head];
-      end else begin
-        sym_valid <= result_valid;
-        sym_data  <= result_word;
-      end
+      sym_valid <= present;
+      sym_data  <= present_word;
     end
   end
 
