@@ -955,6 +955,23 @@ ended and the thread's bit FIFO reports its bits ready, which can be after
 the word. The thread's next symbol or literal waits for that initialization
 as any decode waits for its bits.
 
+The lane keeps the context command at the head of the thread's queue until
+the switch is complete and only then takes it into the pipeline, so the
+context-complete word reaches the result port 8 cycles after the take at the
+earliest. The thread's context step starts at the edge at which the command
+leaves the queue as the interface specification, section 7.2, defines it for
+any command. That is the first edge of the thread's phase with the command at
+the head, no retried read of the thread and room in the result queue. The
+thread then reads as switching until the edge at which the result port
+register takes its context-complete word. A count of the thread's words that
+are taken but not yet at the port keeps the state switching while
+``symN_ready`` holds them back.
+
+The core registers pass the thread state through two registers, as a result
+transfer passes two registers on its way to ``SYMBOLS0`` or ``SYMBOLS1``. One
+read therefore counts switching cycles and symbol transfers up to the same
+edge, and ``THREAD_STATE`` shows the state of the cycle after that edge.
+
 
 5 AV1 arithmetic
 ================

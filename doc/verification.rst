@@ -218,9 +218,10 @@ of them survived at commit a2f7ebe, where the restart run joined the list.
 Mutants 17, 28, 94 and 99 were proved equivalent and replaced. Mutant 17 had
 survived at commit 991852d, where no proof finished on the flat block, and
 its replacement 31 survived. Mutants 98, 103 and 110 are the survivors 97,
-102 and 109 of that commit under new numbers. Each survivor changes no result
-or transfer at any port, for the reasons in the following table, so no test
-can catch it.
+102 and 109 of that commit under new numbers. At commit 96328c7 the proof of
+mutant 17 ran out of its time, after 33 s against 11 s at commit a2f7ebe, so
+17 survived in place of 31. Each survivor changes no result or transfer at
+any port, for the reasons in the following table, so no test can catch it.
 
 .. list-table::
    :header-rows: 1
@@ -229,6 +230,11 @@ can catch it.
    * - Mutant
      - Change
      - Why no port can see it
+   * - 17
+     - Bit 59 of the reset value of return station 2's ``read_data`` set
+     - Reader 2 is the save/restore engine. Its row buffer takes the bit
+       during the reset, but ``sr_save_data`` loads a row only after a
+       granted save read has written it, so the bit never reaches a beat.
    * - 31
      - Reset of ``stage_kind[3]`` in lane 1 lost (the reset writes stage 2
        in its place)
@@ -431,6 +437,13 @@ run, and the runs are recorded in the run table.
        checks out.
      - signoff run of lock, design, bench, mutants and coverage (4 jobs) at
        commit 87643c8
+   * - Testbench, coverage and mutants after the switching-state change
+     - Bench 16 of 16 items pass. The workload gives 1.862 symbols a cycle
+       and 23,673 switch cycles, against 23,580 at commit a2f7ebe, and the
+       latency run 5 cycles on every bank with a spread of 0. Coverage 100% of
+       948 lines and 418 branches. Mutants 29 of 30 and 17 of 20, survivors
+       17, 98, 103 and 110 (section 1.6).
+     - signoff bench, mutants and coverage (3 jobs), commit 96328c7
    * - Gate-level bench
      - Every run passes on the synthesized and the clock-tree netlist.
      - signoff gatesim on full-14b's clock-tree database (draft)
@@ -472,12 +485,22 @@ run, and the runs are recorded in the run table.
 
 The own checks of run full-17's routed netlist are recorded in
 runs/signoff-run.rst. The bench checks the switching-cycle counters only as
-a lower bound. Reading the RTL, the bench's writer found that a thread shows
-as switching from when its context command reaches the head of its queue,
-and stops about eight cycles before its completion word, where the
-interface specification counts from the command leaving the queue to the
-word. This is not tested and stands as an open question on the RTL, as does
-the bit FIFO's wait at fewer than 75 bits (section 1.4).
+a lower bound.
+
+Up to commit 6b591b4 the RTL showed a thread as switching from the edge after
+its context command reached the head of its queue until the lane took the
+command at the end of the switch. That began one edge before the command left
+the queue whenever it waited for its thread's phase, and ended 8 edges before
+the context-complete word with the result port open, so ``SWITCH_CYCLES``
+counted 7 or 8 cycles a switch fewer than the interface specification,
+section 9.3. Since commit 96328c7 the RTL follows that clause, as the
+Merula-EDEC specification, section 4.5, describes. A scratch probe outside
+the repository compared the lane's state with the clause's window on every
+context command of the twelve bench runs that no core reset cut, and found
+them equal. No bench run checks the window. An exact check of
+``THREAD_STATE`` and ``SWITCH_CYCLES`` against the clause is being written
+separately from the interface specification. The bit FIFO's wait at fewer
+than 75 bits (section 1.4) stays an open question on the RTL.
 
 Not run for this plan: gatesim with the new checks, which was started on
 full-17's netlists and stopped after a minute because the machine had less
