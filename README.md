@@ -36,6 +36,12 @@ no longer waits, and the run is in the bench list (doc/verification.rst,
 section 1.5). Synthesis at commit a2f7ebe gave 138,769 cells and
 56,814 um2 with the same 24,475 flops, against 139,921 cells and 56,976 um2
 at 96821f7 (`make synth` at each commit). No routed run has this change yet.
+Commit 96328c7 makes a thread's switching state and `SWITCH_CYCLES` follow
+the interface specification, section 9.3, which the RTL missed by 7 or 8
+cycles a switch (doc/verification.rst, section 4). It adds 24 flops, and
+synthesis gave 140,862 cells and 57,076 um2 with 24,499 flops. Most of the
+2,093 added cells come from a different mapping of the whole block. A scratch
+copy of commit a2f7ebe with the 8 added state flops alone gave 139,939 cells.
 
 ## Targets and results
 
