@@ -197,6 +197,7 @@ module edec_tb;
     command_t command;
     longint   accept_edge;
     int       index;
+    int       ahead;
   } flight_t;
 
   thread_stream streams       [NUM_THREADS];
@@ -366,6 +367,7 @@ module edec_tb;
         flight.command     = streams[thread].commands.pop_front();
         flight.accept_edge = core_cycle;
         flight.index       = sent[thread];
+        flight.ahead       = in_flight[thread].size();
         last_accept_edge[thread] = core_cycle;
         sent[thread]++;
         if (flight.command.word[31:30] == MODE_CONTEXT) begin
@@ -403,6 +405,44 @@ module edec_tb;
   // ==========================================================================
   // Result monitors
   // ==========================================================================
+  // Every context-complete word, with the edges that bound its switch
+  typedef struct {
+    int       thread;
+    bit [2:0] flags;
+    longint   accept_edge;
+    longint   earliest_exit;
+    longint   latest_exit;
+    longint   presented_edge;
+    bit       exact;
+    int       group;
+  } switch_t;
+
+  switch_t switch_log [$];
+  int      switch_group = 0;
+  longint  thread_result_edge [NUM_THREADS] = '{-1, -1, -1, -1};
+
+  // A context command leaves the queue at the first edge of its thread at
+  // or after c + 2 (interface specification, section 7.2) when its thread
+  // is drained. Behind commands of its thread the specification does not
+  // say whether it waits for them in the queue or after it, so its exit lies
+  // between that edge and one thread period after the last of their results.
+  function automatic void log_switch(int thread, flight_t flight, longint edge_number);
+    switch_t entry;
+    longint  phase_wait;
+    phase_wait           = (((flight.accept_edge - core_release_edge) % 2) == (thread % 2)) ? 0 : 1;
+    entry.thread         = thread;
+    entry.flags          = flight.command.word[24:22];
+    entry.accept_edge    = flight.accept_edge;
+    entry.earliest_exit  = flight.accept_edge + 2 + phase_wait;
+    entry.presented_edge = edge_number;
+    entry.group          = switch_group;
+    entry.exact          = flight.ahead == 0 && (flight.command.wait_idle || contexts_done[thread] == 0);
+    entry.latest_exit    = entry.exact ? entry.earliest_exit : thread_result_edge[thread] + 2;
+    if (entry.latest_exit < entry.earliest_exit)
+      entry.latest_exit = entry.earliest_exit;
+    switch_log.push_back(entry);
+  endfunction
+
   function automatic void take_result(int lane, bit [15:0] word, longint edge_number);
     int      thread;
     flight_t flight;
@@ -419,6 +459,9 @@ module edec_tb;
     end
     flight = in_flight[thread].pop_front();
     results[thread]++;
+    if (word[15:14] == KIND_CONTEXT)
+      log_switch(thread, flight, edge_number);
+    thread_result_edge[thread] = edge_number;
     if (record_edges)
       result_edges[thread].push_back(edge_number);
     last_result_edge   = edge_number;
@@ -638,6 +681,7 @@ module edec_tb;
   // After the last beat of a set the request may stay high for a cycle or
   // two, so the fabric offers nothing more until it has seen the request fall.
   bit rest_finished [NUM_THREADS];
+  bit restore_hold = 1'b0;
 
   task automatic restore_sender();
     bit         offered;
@@ -679,7 +723,7 @@ module edec_tb;
           rest_finished[t] = 0;
       if (offered && !(sr_rest_request && sr_rest_thread == 2'(thread)))
         offered = 0;
-      if (!offered && traffic_enable && sr_rest_request && !rest_finished[sr_rest_thread]) begin
+      if (!offered && traffic_enable && !restore_hold && sr_rest_request && !rest_finished[sr_rest_thread]) begin
         thread = sr_rest_thread;
         if (restore_armed[thread] <= 0 || streams[thread].restores.size() == 0)
           fail($sformatf("restore requested for thread %0d with no restore of that thread outstanding", thread));
@@ -1223,12 +1267,15 @@ module edec_tb;
     gate_members[gate][thread] = 1'b1;
   endfunction
 
+  // A run that orders its groups itself opens every gate but gate 0
+  bit gates_by_run = 1'b0;
+
   task automatic gate_keeper();
     bit ready;
     forever begin
       @(negedge core_clk);
       for (int g = 0; g < 8; g++) begin
-        if (gate_open[g] || gate_members[g] == 0)
+        if (gate_open[g] || gate_members[g] == 0 || (gates_by_run && g > 0))
           continue;
         ready = 1;
         for (int t = 0; t < NUM_THREADS; t++)
@@ -2573,6 +2620,251 @@ module edec_tb;
   endtask
 
   // ==========================================================================
+  // Switch state run
+  // ==========================================================================
+  // A thread is switching from the edge at which its context command leaves
+  // the queue until its context-complete word is presented, and
+  // SWITCH_CYCLESt counts those cycles (interface specification, section
+  // 9.3). The ports fix the word's edge exactly, and the exit edge exactly
+  // for a context command sent to a drained thread. Behind queued commands
+  // the exit edge is only bounded, and so is the count.
+  typedef struct {
+    longint    first_edge;
+    longint    last_edge;
+    bit [31:0] value;
+  } state_read_t;
+
+  state_read_t state_reads [$];
+  bit          state_polling     = 1'b0;
+  bit          state_poller_busy = 1'b0;
+
+  // A read is handled in some core cycle between the two edges recorded
+  task automatic state_poller();
+    state_read_t entry;
+    int          status;
+    forever begin
+      @(negedge core_clk);
+      if (!state_polling)
+        continue;
+      state_poller_busy = 1'b1;
+      entry.first_edge  = core_cycle;
+      ahb_read(ADDRESS_THREAD_STATE, entry.value, status);
+      entry.last_edge   = core_cycle;
+      if (status != AHB_OKAY)
+        fail("AHB read of THREAD_STATE answered ERROR");
+      else
+        state_reads.push_back(entry);
+      state_poller_busy = 1'b0;
+    end
+  endtask
+
+  task automatic stop_state_poller();
+    state_polling = 1'b0;
+    while (state_poller_busy)
+      @(negedge core_clk);
+  endtask
+
+  // Expected state of a thread over a read's window, or -1 where the window
+  // meets a switch boundary. The margin covers the register stage between
+  // the thread and the read and the unseen cycle of the handshake.
+  localparam int STATE_MARGIN = 2;
+
+  function automatic int state_over(int thread, longint first_edge, longint last_edge);
+    bit started;
+    started = 0;
+    foreach (switch_log[i]) begin
+      if (switch_log[i].thread != thread)
+        continue;
+      if (last_edge + STATE_MARGIN <= switch_log[i].earliest_exit)
+        return started ? 1 : 0;
+      if (first_edge >= switch_log[i].latest_exit + STATE_MARGIN
+          && last_edge + STATE_MARGIN <= switch_log[i].presented_edge)
+        return 2;
+      if (first_edge < switch_log[i].presented_edge + STATE_MARGIN)
+        return -1;
+      started = started | switch_log[i].flags[2];
+    end
+    return started ? 1 : 0;
+  endfunction
+
+  task automatic check_state_reads(output int judged [3]);
+    int expected;
+    int seen;
+    for (int k = 0; k < 3; k++)
+      judged[k] = 0;
+    foreach (state_reads[r])
+      for (int t = 0; t < NUM_THREADS; t++) begin
+        expected = state_over(t, state_reads[r].first_edge, state_reads[r].last_edge);
+        if (expected < 0)
+          continue;
+        judged[expected]++;
+        seen = state_reads[r].value[2*t +: 2];
+        if (seen != expected)
+          fail($sformatf("THREAD_STATE read between edges %0d and %0d: thread %0d reads %0d, expected %0d",
+                         state_reads[r].first_edge, state_reads[r].last_edge, t, seen, expected));
+      end
+    foreach (state_reads[r])
+      if (state_reads[r].value[31:8] != 0)
+        fail($sformatf("THREAD_STATE reads %08h with bits 31:8 set", state_reads[r].value));
+  endtask
+
+  // Every thread idle, and each either finished or held at a closed gate
+  function automatic bit group_ready(int gate);
+    for (int t = 0; t < NUM_THREADS; t++) begin
+      if (in_flight[t].size() != 0)
+        return 0;
+      if (streams[t].commands.size() == 0)
+        continue;
+      if (streams[t].commands[0].gate < 0 || gate_open[streams[t].commands[0].gate])
+        return 0;
+      if (gate_members[gate][t] && streams[t].commands[0].gate != gate)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic void solo_switch(int thread, bit [2:0] flags, context_set restore_set, int gate);
+    streams[thread].switch_context(flags, restore_set);
+    streams[thread].commands[$].wait_idle = 1;
+    streams[thread].commands[$].delay     = 8;
+    mark_gate(thread, gate);
+    random_symbols(thread, 40, av1_mix());
+  endfunction
+
+  // SWITCH_CYCLES0 to SWITCH_CYCLES3, read while no thread switches
+  task automatic read_switch_cycles(output bit [31:0] values [NUM_THREADS]);
+    stop_state_poller();
+    for (int t = 0; t < NUM_THREADS; t++)
+      ahb_value(12'(ADDRESS_SWITCH_CYCLES + 4*t), values[t]);
+    state_polling = 1'b1;
+  endtask
+
+  task automatic run_switch_state();
+    localparam int GROUPS = 8;
+    bit [31:0] readings [GROUPS + 1][NUM_THREADS];
+    bit [31:0] values [14];
+    longint    counted;
+    longint    shortest;
+    longint    longest;
+    int        judged [3];
+    longint    start;
+    switch_group = 0;
+    power_on_reset();
+    wait_core_ready();
+    new_streams();
+
+    // Every thread starts at once, so three restores wait for the engine
+    for (int t = 0; t < NUM_THREADS; t++) begin
+      start_thread(t);
+      mark_gate(t, 0);
+      random_symbols(t, 40, av1_mix());
+    end
+
+    // Save alone, restart alone, no flag and a held restore, one at a time
+    solo_switch(0, FLAG_SAVE, null, 1);
+    solo_switch(1, FLAG_RESTART, null, 2);
+    solo_switch(2, 3'b000, null, 3);
+    solo_switch(3, FLAG_RESTORE, fresh_set(3, 1), 4);
+
+    // Threads 0 and 2 switch in one cycle, and thread 2 waits for lane 0
+    for (int t = 0; t < NUM_THREADS; t += 2) begin
+      next_tile(t, FLAG_SAVE | FLAG_RESTORE | FLAG_RESTART);
+      streams[t].commands[$].wait_idle = 1;
+      streams[t].commands[$].delay     = 8;
+      mark_gate(t, 5);
+      random_symbols(t, 40, av1_mix());
+    end
+
+    // Context commands right behind symbols of their thread, each thread
+    // alone so that no other lane's read can hold back its writes
+    for (int t = 1; t < NUM_THREADS; t += 2) begin
+      streams[t].symbol(MODE_ADAPTIVE, 5, 0, streams[t].draw(5, 0));
+      streams[t].commands[$].wait_idle = 1;
+      streams[t].commands[$].delay     = 8;
+      mark_gate(t, 5 + (t + 1) / 2);
+      random_symbols(t, 20, av1_mix());
+      next_tile(t, (t == 1) ? 3'b000 : FLAG_SAVE | FLAG_RESTORE | FLAG_RESTART);
+      random_symbols(t, 20, av1_mix());
+    end
+    for (int t = 0; t < NUM_THREADS; t++)
+      streams[t].finish();
+
+    // Groups go one after the other, each once every thread is idle, and
+    // the counters are read between them
+    gates_by_run = 1'b1;
+    read_switch_cycles(readings[0]);
+    repeat (100) @(negedge core_clk);
+    traffic_enable = 1'b1;
+    while (!all_started())
+      @(negedge core_clk);
+    restore_hold = 1'b1;
+    for (int g = 1; g < GROUPS; g++) begin
+      start = core_cycle;
+      while (!group_ready(g) && core_cycle - start < 100000)
+        @(negedge core_clk);
+      if (!group_ready(g))
+        fail($sformatf("group %0d of the switch run never became ready", g));
+      read_switch_cycles(readings[g]);
+      switch_group = g;
+      gate_open[g] = 1'b1;
+      // The request of the last start may still be up, so the hold waits for
+      // thread 3's own context command
+      if (g == 4) begin
+        while (!(in_flight[3].size() != 0 && sr_rest_request && sr_rest_thread == 2'd3)
+               && core_cycle - start < 100000)
+          @(negedge core_clk);
+        repeat (400) @(negedge core_clk);
+        restore_hold = 1'b0;
+      end
+    end
+    wait_all_done(100000);
+    repeat (40) @(negedge core_clk);
+    read_switch_cycles(readings[GROUPS]);
+    stop_state_poller();
+    check_streams_empty();
+    read_counters(values);
+    print_counters(values, 1'b0);
+
+    // Each group switches a thread at most once, so the counter's step over
+    // the group belongs to that switch
+    $display("group  thread  flags  accepted  exit edge      word  cycles at the ports  SWITCH_CYCLES");
+    foreach (switch_log[i]) begin
+      switch_t entry;
+      entry    = switch_log[i];
+      counted  = readings[entry.group + 1][entry.thread] - readings[entry.group][entry.thread];
+      shortest = entry.presented_edge - entry.latest_exit;
+      longest  = entry.presented_edge - entry.earliest_exit;
+      $display("%5d  %6d    %03b  %8d  %9s  %8d  %19s  %13d", entry.group, entry.thread, entry.flags, entry.accept_edge,
+               entry.exact ? $sformatf("%0d", entry.earliest_exit)
+                           : $sformatf("%0d-%0d", entry.earliest_exit, entry.latest_exit),
+               entry.presented_edge,
+               entry.exact ? $sformatf("%0d", longest) : $sformatf("%0d to %0d", shortest, longest),
+               counted);
+      if (counted < shortest || counted > longest)
+        fail($sformatf("SWITCH_CYCLES%0d counted %0d for the switch (flags %03b) accepted at edge %0d, the ports give %s",
+                       entry.thread, counted, entry.flags, entry.accept_edge,
+                       entry.exact ? $sformatf("%0d from queue exit at edge %0d to the context-complete word at edge %0d",
+                                               longest, entry.earliest_exit, entry.presented_edge)
+                                   : $sformatf("%0d to %0d from queue exit at edge %0d to %0d to the context-complete word at edge %0d",
+                                               shortest, longest, entry.earliest_exit, entry.latest_exit, entry.presented_edge)));
+    end
+    for (int t = 0; t < NUM_THREADS; t++)
+      if (readings[0][t] != 0)
+        fail($sformatf("SWITCH_CYCLES%0d reads %0d before the first switch", t, readings[0][t]));
+    if (switch_log.size() != 12)
+      fail($sformatf("%0d context-complete words, the run sends 12 context commands", switch_log.size()));
+    if (values[13] == 0)
+      fail("ENGINE_WAIT reads 0 after switches that met at the engine");
+
+    check_state_reads(judged);
+    $display("THREAD_STATE: %0d reads, %0d thread states judged stopped, %0d running, %0d switching",
+             state_reads.size(), judged[0], judged[1], judged[2]);
+    if (judged[0] < 4 || judged[1] < 20 || judged[2] < 20)
+      fail($sformatf("only %0d stopped, %0d running and %0d switching thread states fell clear of a switch boundary",
+                     judged[0], judged[1], judged[2]));
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -2611,16 +2903,18 @@ module edec_tb;
       save_receiver();
       restore_sender();
       gate_keeper();
+      state_poller();
     join_none
     $display("test %s, seed %0d, core period %0.3f ns, AHB period %0.3f ns", test_name, seed, period_ns, ahb_period_ns);
     case (test_name)
-      "workload": run_workload();
-      "latency":  run_latency();
-      "hazards":  run_hazards();
-      "resets":   run_resets();
-      "errors":   run_errors();
-      "restart":  run_restart();
-      default:    fail($sformatf("no test named %s", test_name));
+      "workload":     run_workload();
+      "latency":      run_latency();
+      "hazards":      run_hazards();
+      "resets":       run_resets();
+      "errors":       run_errors();
+      "restart":      run_restart();
+      "switch_state": run_switch_state();
+      default:        fail($sformatf("no test named %s", test_name));
     endcase
     finish_run();
   end
