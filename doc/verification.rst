@@ -99,6 +99,15 @@ The runs and what each checks are given in the following table.
        the beats are held, and every result must be correct once they are
        sent.
      -
+   * - switch_state
+     - Twelve context commands of known shape on all four threads, among
+       them save alone, restore alone, restart alone, no flag, a restore
+       held by the fabric and a switch that waits for the busy engine.
+       ``SWITCH_CYCLES0`` to ``SWITCH_CYCLES3`` are read between switches and
+       each step is compared with the switching window taken at the ports.
+       ``THREAD_STATE`` is read over AHB throughout. Not in the signoff list
+       (section 1.7).
+     - Table of the switches, cycles at the ports against the counter
 
 The runs with random traffic are repeated with different seeds as long as the
 total stays within the limits above.
@@ -257,6 +266,236 @@ can catch it.
        on a dequeue and on a retry, both reset to 0, and ``stage_read[1]`` and
        ``stage_valid[1]`` copy them, so ``stage_read[1]`` implies
        ``stage_valid[1]``.
+
+
+1.7 Switch state run
+--------------------
+
+The interface specification, section 9.3, makes a thread switching from the
+edge at which its context command leaves the queue until its
+context-complete word is presented, and ``SWITCH_CYCLESt`` counts the cycles
+that thread t spends switching (section 9.2). The run ``+test=switch_state``
+checks both registers against that window. The end of the window is the
+edge p at which the word is presented on the result port, which the bench
+sees exactly because ``symN_ready`` stays high throughout the run.
+
+The exit from the queue is internal. Section 7.2 puts it at the first edge
+of the command's thread at or after c + 2, which is e = c + 2 + w with the
+phase wait w of that section, for a command accepted at edge c. This holds
+exactly only when the command has nothing to wait for, so the run sends most
+of its context commands to a drained thread. Such a command is the thread's
+first after the core reset, or it is sent with no command of its thread
+outstanding and after every thread has been idle for 8 cycles, when the last
+write has been made (section 7.2, edge e + 9). The count of such a switch
+must be p - e exactly, and a switch that waits for the engine counts the
+wait. Behind commands of its own thread, section 2.3 says that the context
+command waits for them, but not whether it waits in the queue or after
+leaving it. The exit then lies between c + 2 + w and two edges after the
+thread's last earlier result, and the count is checked against that range.
+Those threads run alone, so no other lane's read can hold back their
+writes.
+
+The run sends the groups of the following table one after the other. Each
+group starts when every thread is idle. ``SWITCH_CYCLES0`` to
+``SWITCH_CYCLES3`` are read over AHB between groups, when no thread
+switches, so each step of a counter belongs to one switch and the read's
+crossing into the core domain does not affect it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 22 56
+
+   * - Group
+     - Threads
+     - Flags
+     - Shape
+   * - 0
+     - 0 to 3
+     - restore, restart
+     - Sent together, so three of the four restores wait for the engine
+   * - 1
+     - 0
+     - save
+     - Drained thread
+   * - 2
+     - 1
+     - restart
+     - Drained thread
+   * - 3
+     - 2
+     - none
+     - Drained thread
+   * - 4
+     - 3
+     - restore
+     - The fabric holds the restore beats for 400 cycles after the request
+   * - 5
+     - 0 and 2
+     - save, restore, restart
+     - Accepted at one edge, so thread 2 waits for lane 0's switch
+   * - 6
+     - 1
+     - none
+     - Behind 21 symbols of the thread, bounded
+   * - 7
+     - 3
+     - save, restore, restart
+     - Behind 21 symbols of the thread, bounded
+
+``THREAD_STATE`` is read back to back over AHB from before the first context
+command to the end of the run, about 1,380 reads. The core handles a read in
+some core cycle between the edges at which the bench starts and ends the
+transfer, and section 9.1 fixes no number of wait states, so the bench does
+not know that cycle. A read is therefore judged for a thread only when its
+whole window, widened by 2 core cycles on each side, lies inside one switch
+(it must read 2) or clear of every switch (0 before the thread's first
+restart completes, 1 after). Reads that meet a boundary are not judged. In
+seed 1 this judged 30 thread states stopped, 3,182 running and 2,273
+switching. The run also requires ``ENGINE_WAIT`` to be above 0.
+
+The run's results at the RTL of commit 6b591b4 and at commit 96328c7, which
+changes the lane's switching state, are given for seed 1 in the following
+table. The exit and word edges are those of commit 96328c7. Seeds 2 and 3
+gave the same counts to within the edges of the words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 14 12 12 16 15 15
+
+   * - Group
+     - Thread
+     - Flags
+     - Exit edge
+     - Word edge
+     - Cycles at the ports
+     - Counted at 6b591b4
+     - Counted at 96328c7
+   * - 0
+     - 0
+     - restore, restart
+     - 185
+     - 1,995
+     - 1,810
+     - 1,802
+     - 1,810
+   * - 0
+     - 1
+     - restore, restart
+     - 186
+     - 3,790
+     - 3,604
+     - 3,596
+     - 3,604
+   * - 0
+     - 2
+     - restore, restart
+     - 185
+     - 5,587
+     - 5,402
+     - 5,394
+     - 5,402
+   * - 0
+     - 3
+     - restore, restart
+     - 186
+     - 7,382
+     - 7,196
+     - 7,188
+     - 7,196
+   * - 1
+     - 0
+     - save
+     - 7,535
+     - 9,349
+     - 1,814
+     - 1,806
+     - 1,814
+   * - 2
+     - 1
+     - restart
+     - 9,506
+     - 9,520
+     - 14
+     - 6
+     - 14
+   * - 3
+     - 2
+     - none
+     - 9,673
+     - 9,685
+     - 12
+     - 3 (of 10)
+     - 12
+   * - 4
+     - 3
+     - restore
+     - 9,840
+     - 12,050
+     - 2,210
+     - 2,203
+     - 2,210
+   * - 5
+     - 0
+     - save, restore, restart
+     - 12,207
+     - 14,021
+     - 1,814
+     - 1,806
+     - 1,814
+   * - 5
+     - 2
+     - save, restore, restart
+     - 12,207
+     - 15,821
+     - 3,614
+     - 3,606
+     - 3,614
+   * - 6
+     - 1
+     - none
+     - 16,008 to 16,020
+     - 16,028
+     - 8 to 20
+     - 9
+     - 16
+   * - 7
+     - 3
+     - save, restore, restart
+     - 16,174 to 16,186
+     - 17,998
+     - 1,812 to 1,824
+     - 1,813
+     - 1,820
+
+At commit 6b591b4 the run fails with ten mismatches in each of seeds 1 to 3,
+one for every exact switch, such as ``SWITCH_CYCLES1 counted 6 for the
+switch (flags 100) accepted at edge 9504, the ports give 14 from queue exit
+at edge 9506 to the context-complete word at edge 9520``. Each count is 8
+short when the command meets its thread's phase and 7 short when it waits a
+cycle for it, because the RTL counted from c + 2 and stopped when the lane
+took the command at the end of the switch, eight edges before the word. The
+two bounded switches lie inside their ranges there. No ``THREAD_STATE``
+read was judged wrong in these seeds, because a read window of about 13 core
+cycles is judged only when it ends two cycles before the word, and the state
+was wrong only in the last eight. An earlier draft of the run with other
+timing saw one or two such reads (``thread 3 reads 1, expected 2``). A
+scratch copy of commit 96328c7 whose ``THREAD_STATE`` reads a switching
+thread as running failed the run in seed 1 on all 2,273 judged switching
+states, first with ``THREAD_STATE read between edges 197 and 210: thread 0
+reads 1, expected 2``. At commit 96328c7 the run passes in seeds
+1 to 5, with every exact switch counted to the cycle. The no-flag switch of
+group 3 there ends two edges later than at commit 6b591b4 (word at 9,685
+against 9,683), as its command now waits for its thread's phase.
+
+The run cannot see the exit edge of a context command behind commands of
+its thread, nor the core cycle in which a register read is handled, so those
+two are bounded as above. It does not check ``THREAD_STATE`` in the last two
+cycles of a switch or the first two after it, ``ENGINE_WAIT`` beyond being
+above 0, a switch while ``symN_ready`` holds the word, or a core reset during
+a switch. It is not in the signoff list, because the RTL of commit 6b591b4
+fails it and because the list already holds twelve runs, the most the bench
+may have. Adding it there needs the RTL of commit 96328c7 and one run taken
+out of the list or merged with another.
 
 
 2 Project scripts
@@ -469,15 +708,20 @@ run, and the runs are recorded in the run table.
      - Fails at commit 96821f7, with no context-complete word on any thread.
        Passes at commit a3b21ee (section 1.5).
      - open-runs at commit 96821f7, signoff bench at commit a3b21ee
+   * - Switch state run
+     - Fails at commit 6b591b4 on all ten exact switches, 7 or 8 cycles
+       short each. Passes at commit 96328c7 in seeds 1 to 5 (section 1.7).
+       Not in the signoff list.
+     - Verilator build of the bench outside ``signoff``, at each commit
 
 The own checks of run full-17's routed netlist are recorded in
-runs/signoff-run.rst. The bench checks the switching-cycle counters only as
-a lower bound. Reading the RTL, the bench's writer found that a thread shows
-as switching from when its context command reaches the head of its queue,
-and stops about eight cycles before its completion word, where the
-interface specification counts from the command leaving the queue to the
-word. This is not tested and stands as an open question on the RTL, as does
-the bit FIFO's wait at fewer than 75 bits (section 1.4).
+runs/signoff-run.rst. The switch state run of section 1.7 checks
+``SWITCH_CYCLES0`` to ``SWITCH_CYCLES3`` to the cycle and ``THREAD_STATE``
+away from the switch boundaries. It fails at commit 6b591b4, where a thread
+shows as switching from when its context command reaches the head of its
+queue and stops eight edges before its completion word, and passes on the
+lane change of commit 96328c7. The bit FIFO's wait at fewer than 75 bits
+(section 1.4) stands as an open question on the RTL.
 
 Not run for this plan: gatesim with the new checks, which was started on
 full-17's netlists and stopped after a minute because the machine had less
