@@ -355,8 +355,8 @@ switching. The run also requires ``ENGINE_WAIT`` to be above 0.
 
 The run's results at the RTL of commit 6b591b4 and at commit 96328c7, which
 changes the lane's switching state, are given for seed 1 in the following
-table. The exit and word edges are those of commit 96328c7. Seeds 2 and 3
-gave the same counts to within the edges of the words.
+table. The exit and word edges are those of commit 96328c7. In seeds 2 and
+3 no switch took more than two cycles longer or shorter than in seed 1.
 
 .. list-table::
    :header-rows: 1
