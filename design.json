@@ -70,13 +70,13 @@
       "+test=hazards +seed=1",
       "+test=hazards +seed=2",
       "+test=hazards +seed=3",
-      "+test=hazards +seed=4",
       "+test=resets +seed=1 +verilator+rand+reset+2 +verilator+seed+11",
       "+test=resets +seed=2 +verilator+rand+reset+2 +verilator+seed+12",
       "+test=resets +seed=3",
       "+test=errors +seed=1",
       "+test=errors +seed=2",
-      "+test=restart +seed=1"
+      "+test=restart +seed=1",
+      "+test=switch_state +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -105,8 +105,7 @@ The runs and what each checks are given in the following table.
        held by the fabric and a switch that waits for the busy engine.
        ``SWITCH_CYCLES0`` to ``SWITCH_CYCLES3`` are read between switches and
        each step is compared with the switching window taken at the ports.
-       ``THREAD_STATE`` is read over AHB throughout. Not in the signoff list
-       (section 1.7).
+       ``THREAD_STATE`` is read over AHB throughout (section 1.7).
      - Table of the switches, cycles at the ports against the counter
 
 The runs with random traffic are repeated with different seeds as long as the
@@ -498,10 +497,9 @@ its thread, nor the core cycle in which a register read is handled, so those
 two are bounded as above. It does not check ``THREAD_STATE`` in the last two
 cycles of a switch or the first two after it, ``ENGINE_WAIT`` beyond being
 above 0, a switch while ``symN_ready`` holds the word, or a core reset during
-a switch. It is not in the signoff list, because the RTL of commit 6b591b4
-fails it and because the list already holds twelve runs, the most the bench
-may have. Adding it there needs the RTL of commit 96328c7 and one run taken
-out of the list or merged with another.
+a switch. The signoff list holds twelve runs, the most the bench may have,
+so the run takes the place of the fourth seed of the hazards run once the
+RTL of commit 96328c7 is in. That seed still passes outside the list.
 
 
 2 Project scripts
@@ -723,9 +721,10 @@ run, and the runs are recorded in the run table.
      - open-runs at commit 96821f7, signoff bench at commit a3b21ee
    * - Switch state run
      - Fails at commit 6b591b4 on all ten exact switches, 7 or 8 cycles
-       short each. Passes at commit 96328c7 in seeds 1 to 5 (section 1.7).
-       Not in the signoff list.
-     - Verilator build of the bench outside ``signoff``, at each commit
+       short each. Passes at commit 96328c7 in seeds 1 to 5 (section 1.7),
+       and the signoff bench with it in the list passes 16 of 16 items.
+     - Verilator build of the bench outside ``signoff`` at each commit, and
+       signoff bench (3 jobs) on the RTL of commit 96328c7
 
 The own checks of run full-17's routed netlist are recorded in
 runs/signoff-run.rst.
