@@ -725,6 +725,12 @@ run, and the runs are recorded in the run table.
        and the signoff bench with it in the list passes 16 of 16 items.
      - Verilator build of the bench outside ``signoff`` at each commit, and
        signoff bench (3 jobs) on the RTL of commit 96328c7
+   * - Coverage and mutants with the switch state run in the list
+     - Coverage 100% of 948 lines and 418 branches. Mutants 29 of 30 and 18
+       of 20, survivors 17, 98 and 110 (section 1.6), mutant 103 set aside
+       by ``signoff``'s rule on RAM pins and redrawn.
+     - signoff mutants and coverage (3 jobs) on the list of this section
+       over the RTL of commit 96328c7
 
 The own checks of run full-17's routed netlist are recorded in
 runs/signoff-run.rst.
