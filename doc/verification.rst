@@ -228,7 +228,9 @@ survived at commit 991852d, where no proof finished on the flat block, and
 its replacement 31 survived. Mutants 98, 103 and 110 are the survivors 97,
 102 and 109 of that commit under new numbers. At commit 96328c7 the proof of
 mutant 17 ran out of its time, after 33 s against 11 s at commit a2f7ebe, so
-17 survived in place of 31. Each survivor changes no result or transfer at
+17 survived in place of 31. With the switch state run in the list (commit
+e6bf56d) ``signoff`` set mutant 103 aside by its rule on RAM pins and drew
+another, and 17, 98 and 110 survive. Each survivor changes no result or transfer at
 any port, for the reasons in the following table, so no test can catch it.
 
 .. list-table::

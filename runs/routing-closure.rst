@@ -399,3 +399,192 @@ The global route stage now runs five extra iterations and
 ``flow/congestion.tcl`` two, the count by which section 3 compares the
 placements, since more of them did not remove the overflow and took hours.
 Full-18 has no global route result, detailed route or sign-off yet.
+
+6 Full-17's adjustments again
+=============================
+
+6.1 Cause
+---------
+
+Section 2.4 read full-17's hot spot as the router's failure at 79% of M4
+and 82% of M6. Full-17's router was held to four passes, however
+(runs/signoff-run.rst, section 1), and its markers were still falling
+from 17,166 to 1,082 in the last of them. It never showed full-17's
+adjustments to be too loose. The stricter set of section 2.4 left about
+44,000 gcell edges of overflow on every placement of section 3, and in run
+full-18 nineteen extra iterations did not remove it. Commit 96821f7
+therefore restores full-17's adjustments, which offer 75% of M2 and M3, 85%
+of M4 and 90% of M5 to M7, and leaves the router its 30 passes. A routed
+run at them decides whether the router meets them.
+
+6.2 Run full-19
+---------------
+
+Run full-19 ran ``make signoff FLOW_THREADS=12 ROUTE_THREADS=14`` in a
+clean clone at commit 96821f7, before the RTL changes of commits a3b21ee
+and 96328c7. Its placement equals place-e6. The clock tree stage ended at
+-45.6 ps of setup (TNS -149.3 ps) and +9.1 ps of hold, and the least SRAM
+clock lead at FF was 56.7 ps. Global route at the restored adjustments left
+148 gcell edges of overflow after its five extra iterations.
+
+::
+
+    M2             2184512        981579           44.93%             2 /  0 / 30
+    M4             2493350        987587           39.61%             2 /  0 / 73
+    M6             2599177        884158           34.02%             2 /  0 / 38
+    Total         14622357       5452817           37.29%             7 /  3 / 148
+
+With the calibrated layer values of section 2.5 the global route estimate
+read -208.9 ps of setup (TNS -160,833.6 ps) before repair, against
+-153.0 ps (TNS -43,257.4 ps) with the platform's values on full-17. The
+repair found 2,146 slew and 5 capacitance misses (full-17 590 and 1) and
+inserted 4,087 buffers. Setup repair then took the estimate from -173.9 ps
+at 4,620 endpoints to -67.8 ps at 1,217 (TNS -10,349.8 ps), and hold repair
+at 35 ps of margin found 23,480 endpoints to repair.
+
+::
+
+    0* |  0 |    0 |   0 | 0 |   0 | +0.0% | -173.933 | -46217.2 | -154367.9 | 4620 | g_station[2]...bank_write_data[196]
+    final | 1 | 3672 | 313 | 3 | 133 | +0.1% | -67.784 | -32078.0 | -10349.8 | 1217 | u_save_restore.row_released
+    [INFO RSZ-0046] Found 23480 endpoints with hold violations.
+
+Run full-19 was stopped in that hold repair after 75 minutes, before any
+detailed route. It carries the RTL before commits a3b21ee and 96328c7, and
+the question of section 6.1 is answered sooner by routing full-17's own
+global route, made at the same adjustments, to the end (run drt-17, section
+6.5).
+
+6.3 Synthesis buffers
+---------------------
+
+Full-17's worst path ran from ``g_lane[1].u_lane.stage_thread[4]`` through a
+chain of nine buffers, most of them BUFx2 from ABC's ``buffer -c`` with ten
+loads each, and took about 860 ps before its first gate. The synthesized
+netlist holds about 14,000 such buffers. Run place-b1 removed them at the
+start of the floorplan stage (``remove_buffers``, 13,832 buffers), so that
+the resizer would buffer from placement. It placed the current RTL from the
+same synthesis as run full-20, with the same scripts otherwise and
+``FLOW_THREADS=6``. The results are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure after ``make place``
+     - full-20 (ABC buffers kept)
+     - place-b1 (ABC buffers removed)
+   * - Slew and capacitance misses found by the placement repair
+     - 3,542 and 16
+     - 3,322 and 1,713
+   * - Buffers inserted by that repair
+     - 6,534 in 3,542 nets
+     - 25,382 in 3,323 nets
+   * - Setup before timing repair, worst
+     - -456.9 ps
+     - -1,550.5 ps
+   * - Setup after the stage, WNS / TNS
+     - -24.2 / -402.7 ps
+     - -391.2 / -665,983.9 ps
+   * - Standard cell area
+     - 22,793 um2
+     - 24,472 um2
+
+The resizer's own buffering was far worse than ABC's chains, so the
+buffers stay and the flow is unchanged. Where a chain fails, it is left to
+the setup repair.
+
+6.4 Run full-20
+---------------
+
+Run full-20 runs ``make signoff FLOW_THREADS=6 ROUTE_THREADS=14`` in a
+clean clone at commit 0ed82c5, the first with the restart and switching
+state changes. Its synthesis gave 140,862 cells. Placement on 6 threads
+came out far better than full-19's on 12 (worst setup before
+repair -456.9 ps at ``g_lane[0].u_lane.adapt.raised_row[52]`` against
+-983.8 ps at ``g_lane[0].u_lane.event_symbol``) and ended at -24.2 ps
+(TNS -402.7 ps), against full-19's -134.8 ps (TNS -32,138.0 ps). How much of
+this is the new netlist and how much the thread count was not separated.
+
+The clock tree stage ended at -98.2 ps of setup at 8 endpoints (TNS
+-459.7 ps) and +11.3 ps of hold, and the least SRAM clock lead at FF was
+55.4 ps (bank 8). Its worst path enters at ``sr_save_ready``, whose budget is
+referred to the mean register arrival (659.4 ps on this path), and
+ends at ``u_save_restore.row_released``, whose clock arrives at 431.5 ps.
+The port taps of the stage only move late port leaves earlier, so this
+early leaf costs the path 228 ps.
+
+::
+
+    659.4  659.4   clock network delay (propagated)
+    680.0 1339.4 ^ input external delay
+          1750.2   data arrival time
+          1681.5 ^ u_save_restore.row_released$_SDFF_PN0_/CLK
+           -98.2   slack (VIOLATED)
+
+Global route left 20 gcell edges of overflow after its five extra
+iterations, with 5% less wire demand than full-19 (5,182,476 against
+5,452,817). Before repair the estimate read -203.4 ps of setup (TNS
+-192,404.0 ps) and -92.3 ps of hold.
+The repair found 2,396 slew misses. Setup repair then took the estimate from
+-179.1 ps at 4,050 endpoints to -36.2 ps at 69 endpoints (TNS -98.5 ps),
+where full-19 had ended at -67.8 ps at 1,217 endpoints.
+
+::
+
+    0* |  0 |    0 |   0 | 0 |   0 | +0.0% | -179.064 | -44580.2 | -159277.0 | 4050 | u_tile_input...u_next_gate
+    final | 0 | 2865 | 262 | 4 | 121 | +0.1% | -36.155 | -28998.9 | -98.5 | 69 | g_lane[0].u_lane.search.symbol[0]
+    [INFO RSZ-0046] Found 24390 endpoints with hold violations.
+
+Hold repair at 35 ps of margin finds 24,390 endpoints, against 843 at
+15 ps in full-17. Before full-19's hold repair the worst endpoint was a scan
+input (``history.write_head_data[180]/SI``),
+whose link from the chain's previous flop has almost no delay. The larger
+margin probably reaches most of the 24,499 scan links, but the endpoints
+were not sorted by kind. The 35 ps came from the
+20 endpoints that missed hold after full-17's extraction, which lost 21 to
+32 ps against the calibrated estimate. Those are the worst of all hold
+paths, and the loss over every endpoint was not measured. The hold repair
+of full-19 ran for 75 minutes without ending, and full-20's was running
+when this record was written.
+
+6.5 Run drt-17
+--------------
+
+Run drt-17 routes full-17's ``5_1_grt.odb`` again in detail with the
+scripts of full-17's commit 2eba71c, 14 threads and all 30 passes, in a
+session of its own beside full-20's global route. Its first passes repeat
+full-17's counts exactly, so the router is deterministic at one thread
+count, and its later passes show what full-17's run would have reached.
+The passes are given in the following table, from the stage's log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Violations after it, full-17
+     - Violations after it, drt-17
+     - Elapsed in drt-17 (min)
+   * - 0
+     - 89,251
+     - 89,251
+     - 27.0
+   * - 1
+     - 20,697
+     - 20,697
+     - 36.5
+   * - 2
+     - 17,166
+     - 17,166
+     - 24.2
+
+Pass 3 was running when this record was written, with 12,922 violations
+left at 30% of it.
+
+6.6 Not checked
+---------------
+
+No run of this section has finished a detailed route yet. Full-20's hold
+repair, detailed route, repair after routing and sign-off are still to
+come, so its placement, clock tree and repair at global route are not yet
+checked against extraction. The hold margin of 35 ps is not yet shown to
+be needed over every endpoint. The early leaf of ``row_released`` is
+understood but not repaired, and the port taps do not move early leaves.

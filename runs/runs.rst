@@ -246,7 +246,7 @@ y = 95 to 225 um, where full-17's router left most of its markers.
    * - full-18
      - 7659dda, clean clone
      - 14
-     - clock tree; global route at the new adjustments still running when recorded
+     - clock tree; global route at the stricter adjustments stopped unfinished
      - -27.7 (tree)
      - -27.7
      - +7.4 (tree)
@@ -255,3 +255,39 @@ y = 95 to 225 um, where full-17's router left most of its markers.
      - not routed
      - 24,188 (tree)
      - Placement from the data flow
+   * - full-19
+     - 96821f7, clean clone
+     - 14
+     - clock tree; global route with setup repair, stopped in hold repair
+     - -67.8 (global route, after repair)
+     - -10,349.8
+     - +9.1 (tree)
+     - 148
+     - not routed
+     - not routed
+     - 24,080 (tree)
+     - Placement from the data flow, section 6
+   * - place-b1
+     - 0ed82c5 with ABC's buffers removed at the floorplan
+     - 14
+     - detailed placement
+     - -391.2
+     - -665,983.9
+     - not timed
+     - not routed
+     - not routed
+     - not routed
+     - 24,472 (placed)
+     - Placement from the data flow, section 6.3
+   * - full-20
+     - 0ed82c5, clean clone
+     - 14
+     - clock tree; global route running when recorded
+     - -98.2 (tree)
+     - -459.7
+     - +11.3 (tree)
+     - 20
+     - not yet routed
+     - not yet routed
+     - 23,786 (tree)
+     - Placement from the data flow, section 6.4

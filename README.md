@@ -14,11 +14,13 @@ at tile boundaries, and AHB-Lite registers give status and counters.
 
 ![Global route demand over capacity per gcell, summed over M2 to M7, of run full-17, with the bank outlines](doc/edec_congestion.png)
 
-The design is not signed off. Its RTL is frozen, and run full-17 took it
-from a clean checkout to a routed GDS, with 1,082 router markers left and
+The design is not signed off. Run full-17 took the RTL frozen at commit
+991852d from a clean checkout to a routed GDS, with 1,082 router markers left and
 setup missed by 119.4 ps. Its whole sign-off run ended in SIGNOFF FAIL on a
 stale pending row alone, and reads SIGNOFF OPEN without it: routing, drc,
-lvs, slack, clocks and electrical are open (runs/signoff-run.rst).
+lvs, slack, clocks and electrical are open (runs/signoff-run.rst). Two RTL
+fixes have landed since (RTL freeze, below), and no routed run carries them
+yet.
 
 ## RTL freeze
 
@@ -55,10 +57,10 @@ are those of 5a3d369.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | -119.4 ps in sign-off and in the finish stage's report, 1,419 endpoints (missed); -47.5 ps after repair at global route | full-17 |
 | Hold at FF | slack not negative | -9.9 ps in sign-off, 20 endpoints (missed); +14.3 ps at global route | full-17 |
-| Sustained throughput | at least 1.75 symbols a cycle | 1.862 symbols a cycle on the RTL | signoff bench, commit a2f7ebe |
+| Sustained throughput | at least 1.75 symbols a cycle | 1.862 symbols a cycle on the RTL | signoff bench, commit 96328c7 |
 | Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0, RTL and clock-tree netlist | signoff bench; read-latency on full-14 |
 | Post-route read latency | as on the RTL | 5 cycles on all 14 banks, RTL and routed netlist | read-latency on full-17 |
-| Cells | about 50,000 (estimate), at most 150,000 | 140,910 at synthesis | signoff size, commit 991852d |
+| Cells | about 50,000 (estimate), at most 150,000 | 140,910 at synthesis (signoff size, commit 991852d); 140,862 from `make synth` at commit 0ed82c5 | signoff size; full-20 |
 | SLVT share | at most 25% of cells | 15.2% of 156,423 cells, routed | check-layout on full-17 |
 | Outline | about 1.2:1 at 48% | 380.106 x 316.710 um core, 1.20:1, 48.0% | full-14b |
 | Pin sides, M7 reservation | east, west, south; 8 of 24 M7 tracks | pins pass; no signal shape on the 2,007 owned M7 tracks | check-layout on full-17 |
@@ -67,8 +69,8 @@ are those of 5a3d369.
 | SRAM clock lead at FF | at least 50 ps | 55.2 to 80.4 ps on all 14 banks, routed and extracted | check-clock-tree on full-17 |
 | Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed) | full-17 |
 | Static IR drop | 3% per rail | 2.66% on VDD, 2.46% on VSS, at the 48 bump points of each rail | signoff ir on full-17 |
-| Coverage | 90% of lines and branches | 100% of 947 lines and 418 branches | signoff, commit a2f7ebe |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff, commit a2f7ebe |
+| Coverage | 90% of lines and branches | 100% of 948 lines and 418 branches | signoff, commit e6bf56d |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff, commit e6bf56d |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the stale record row alone, OPEN without it; routing, drc, lvs, slack, clocks and electrical open, 22 checks pass | full-17, sign-off at commit e2e7260 |
 
 ## Status
@@ -87,27 +89,36 @@ gatesim, crossings, exceptions, sdc, grid, power and ir.
 
 Since full-17 the flow buffers every switching port at its pin and every
 SRAM output in its pin channel, keeps one site of padding beside each cell,
-routes globally at layer adjustments taken from where full-17's router
-failed, estimates wires with resistance and capacitance calibrated against
+estimates wires with resistance and capacitance calibrated against
 full-17's extraction, repairs at global route with 30 ps of setup and 35 ps
 of hold margin, builds leaf clusters of 20 within 30 um with taps for late
 port-register leaves, and swaps threshold voltages on the routed database
 before finish (runs/routing-closure.rst). On full-17's routed database the
 swaps alone took setup from -119.4 to -77.2 ps without moving a wire (run
-eco-17d). None of these has yet been through a detailed route. Unit fences
-from the data flow were tried and routed globally worse than the free
-placement, and the crossbar's own demand fits the band at every cut, so the
-units stay free and the crossbar is kept (Merula-EDEC floorplan note,
-section 8).
+eco-17d). Unit fences from the data flow were tried and routed globally
+worse than the free placement, and the crossbar's own demand fits the band
+at every cut, so the units stay free and the crossbar is kept (Merula-EDEC
+floorplan note, section 8). A stricter set of global route adjustments was
+tried and withdrawn, since full-17's router had been stopped after four
+passes while its markers still fell. Removing ABC's buffers before
+placement made placed setup far worse (-391.2 against -24.2 ps) and was
+not adopted.
+
+Run full-20 (commit 0ed82c5, `FLOW_THREADS=6`) carries the current RTL. It
+placed at -24.2 ps, built its clock tree at -98.2 ps (8 endpoints, the
+worst an input path into an early leaf of the save/restore engine) and
++11.3 ps of hold, and routed globally with 20 gcell edges of overflow. Its
+repair at global route and its detailed route had not ended when this was
+written. Run drt-17 routes full-17's global route again with all 30
+passes, to show whether the router meets full-17's adjustments
+(runs/routing-closure.rst, section 6).
 
 Open, each listed in `signoff/pending`: the router's last markers and the
 routing, drc and lvs misses at them, setup, hold, clock port skew and slew,
 and the slew, capacitance and port buffer misses, all figures of full-17.
-No placement tried so far routes globally without overflow at the new
-layer adjustments (full-17's placement 35,402 after two extra iterations
-of the router). The clock tree misses its insertion delay and skew targets
+The clock tree misses its insertion delay and skew targets
 after three attempts (runs/routing.rst). The cell count is 2.8 times the
-planned 50,000. The four surviving mutants are argued equivalent in
+planned 50,000. The three surviving mutants are argued equivalent in
 doc/verification.rst, section 1.6. The bench places an `ERROR` event and a
 counter event in the core cycle of their clear and finds the specified
 outcomes (section 1.3). The hand-off
@@ -135,9 +146,9 @@ netlist is written. Each branch logs to `build/ci/`, both logs are printed at
 the end, and CI fails when either branch fails. CI skips the routability
 inflation of global placement and the setup repair after placement to save
 time, so placed timing and congestion are judged on `make place`. A
-clean CI run with an empty HOME took 13.5 minutes (809 s) at commit
-94d6907, under `nice -n 10` beside the global route of run full-18 on the
-same 15 cores, within the 20-minute aim. The flow branch set that time.
+clean CI run with an empty HOME took 13.3 minutes (798 s) at commit
+0ed82c5, beside the global route of run full-19 on the same 15 cores,
+within the 20-minute aim. The flow branch set that time.
 
 ## Sign-off
 
