@@ -575,14 +575,52 @@ The passes are given in the following table, from the stage's log.
      - 17,166
      - 17,166
      - 24.2
+   * - 3
+     - 1,082
+     - 1,082
+     - 13.6
+   * - 4
+     - not run
+     - 86
+     - 4.3
+   * - 5
+     - not run
+     - 60
+     - 3.9
+   * - 6
+     - not run
+     - 35
+     - 2.3
+   * - 7
+     - not run
+     - 35
+     - 1.2
+   * - 8
+     - not run
+     - 0
+     - 7.8
 
-Pass 3 was running when this record was written, with 12,922 violations
-left at 30% of it.
+The router met full-17's adjustments. It ended with no marker after nine
+passes, in 2 hours 1 minute on 14 threads with a peak of 45.6 GB, where
+full-17 had spent 2 hours 38 minutes on four. So the hot spot of sections 2.1
+and 2.4 was a route stopped early, not a band beyond the router's reach, and
+the global route overflow at these adjustments is the gate for a detailed
+route. The flow's 30 passes stay.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 23:01:52, elapsed time = 02:00:52, memory = 33079.26 (MB), peak = 45628.89 (MB)
+    [INFO ANT-0001] Found 0 pin violations.
+
+Drt-17's routed database carries the RTL of commit 991852d and full-17's
+repair, so it was not taken through finish and sign-off. Its routing, DRC
+and LVS were not judged by ``signoff``.
 
 6.6 Not checked
 ---------------
 
-No run of this section has finished a detailed route yet. Full-20's hold
+Only drt-17 finished a detailed route, and only the router judged it. Full-20's hold
 repair, detailed route, repair after routing and sign-off are still to
 come, so its placement, clock tree and repair at global route are not yet
 checked against extraction. The hold margin of 35 ps is not yet shown to

@@ -291,3 +291,15 @@ y = 95 to 225 um, where full-17's router left most of its markers.
      - not yet routed
      - 23,786 (tree)
      - Placement from the data flow, section 6.4
+   * - drt-17
+     - 2eba71c on full-17's global route
+     - 14
+     - detailed route, 9 passes
+     - not timed
+     - not timed
+     - not timed
+     - full-17's
+     - 0
+     - 0
+     - full-17's
+     - Placement from the data flow, section 6.5

@@ -67,7 +67,7 @@ are those of 5a3d369.
 | Clock insertion delay at SS | at most 400 ps | 184.1 to 571.4 ps routed and extracted (missed); best of three attempts 302.4 to 411.7 ps | check-clock-tree on full-17 and probe cts-3 |
 | Flop-to-flop skew at SS | at most 50 ps | 374.7 ps with the reset synchroniser's intended lead, routed and extracted (missed); best of three attempts 90.6 ps | check-clock-tree on full-17 and probe cts-3 |
 | SRAM clock lead at FF | at least 50 ps | 55.2 to 80.4 ps on all 14 banks, routed and extracted | check-clock-tree on full-17 |
-| Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed) | full-17 |
+| Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed); the same global route routed again with no router marker after nine passes, not judged by sign-off | full-17; drt-17 |
 | Static IR drop | 3% per rail | 2.66% on VDD, 2.46% on VSS, at the 48 bump points of each rail | signoff ir on full-17 |
 | Coverage | 90% of lines and branches | 100% of 948 lines and 418 branches | signoff, commit e6bf56d |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff, commit e6bf56d |
@@ -107,11 +107,13 @@ not adopted.
 Run full-20 (commit 0ed82c5, `FLOW_THREADS=6`) carries the current RTL. It
 placed at -24.2 ps, built its clock tree at -98.2 ps (8 endpoints, the
 worst an input path into an early leaf of the save/restore engine) and
-+11.3 ps of hold, and routed globally with 20 gcell edges of overflow. Its
-repair at global route and its detailed route had not ended when this was
-written. Run drt-17 routes full-17's global route again with all 30
-passes, to show whether the router meets full-17's adjustments
-(runs/routing-closure.rst, section 6).
++11.3 ps of hold, and routed globally with 20 gcell edges of overflow.
+Setup repair at global route ended at -36.2 ps on 69 endpoints. Its hold
+repair and detailed route had not ended when this was written. Run drt-17 routed full-17's global route again with the router's
+passes no longer capped. It repeated full-17's first four passes exactly
+and ended with no marker after nine, in 2 hours 1 minute, so the middle
+band's markers in full-17 came from stopping the router after four passes
+(runs/routing-closure.rst, section 6.5).
 
 Open, each listed in `signoff/pending`: the router's last markers and the
 routing, drc and lvs misses at them, setup, hold, clock port skew and slew,
