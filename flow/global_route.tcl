@@ -31,11 +31,11 @@ report_tns -digits 1
 # ----------------------------------------------------------------------------
 # Repair with routed parasitics
 # ----------------------------------------------------------------------------
-# Extraction of full-17 took up to 40 ps of hold slack from the estimate
-# (runs/routing-closure.rst), and the calibrated layer values leave a
-# spread of about 30 ps of setup around the extracted slack.
-set setup_margin 30
-set hold_margin  35
+# The calibrated layer values leave a spread of about 30 ps of setup around
+# the extracted slack (runs/routing-closure.rst, section 2.5).
+set setup_margin      30
+set hold_margin       35
+set scan_hold_margin  15
 repair_design
 global_route -start_incremental
 detailed_placement
@@ -43,7 +43,19 @@ global_route -end_incremental -allow_congestion -congestion_report_file $build_d
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin -setup_margin $setup_margin
+# Extraction of full-17 took 1.9 ps of hold from scan inputs on average
+# (99th percentile 14.7 ps) and 5.4 ps from other data pins (99th percentile
+# 72.8 ps), as measured in runs/routing-closure.rst, section 6.6. The scan
+# inputs are set aside for the 35 ps pass and then repaired at 15 ps with
+# every other endpoint. The exception lives in this session only.
+set scan_inputs [get_pins -quiet */SI]
+if {![llength $scan_inputs]} {
+  error "no scan input found for the hold repair"
+}
+set_false_path -hold -to $scan_inputs
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+unset_path_exceptions -hold -to $scan_inputs
+repair_timing -hold -hold_margin $scan_hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_timing.rpt

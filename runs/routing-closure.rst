@@ -542,7 +542,7 @@ margin probably reaches most of the 24,499 scan links, but the endpoints
 were not sorted by kind. The 35 ps came from the
 20 endpoints that missed hold after full-17's extraction, which lost 21 to
 32 ps against the calibrated estimate. Those are the worst of all hold
-paths, and the loss over every endpoint was not measured. The hold repair
+paths, and section 6.6 measures the loss over every endpoint. The hold repair
 of full-19 ran for 75 minutes without ending, and full-20's was running
 when this record was written.
 
@@ -617,12 +617,93 @@ Drt-17's routed database carries the RTL of commit 991852d and full-17's
 repair, so it was not taken through finish and sign-off. Its routing, DRC
 and LVS were not judged by ``signoff``.
 
-6.6 Not checked
+6.6 Hold loss over every endpoint
+---------------------------------
+
+Run hold-17 timed every hold endpoint of full-17 at FF twice, once on
+``5_1_grt.odb`` with the calibrated global route estimate and once with the
+sign-off extraction ``FF.spef``, and matched all 77,497 endpoints by pin. The
+loss is the estimated slack less the extracted slack. The results are given
+in the following table, in ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint kind
+     - Count
+     - Mean loss
+     - 99th percentile
+     - Largest
+     - Estimated slack under 35 ps
+   * - Scan input (SI)
+     - 24,469
+     - 1.9
+     - 14.7
+     - 39.3
+     - 20,404
+   * - Data input (D)
+     - 24,470
+     - 5.4
+     - 72.8
+     - 94.0
+     - 2,090
+   * - SRAM input
+     - 3,724
+     - 14.6
+     - 41.7
+     - 69.4
+     - 0
+   * - Port
+     - 201
+     - 19.1
+     - 59.1
+     - 69.1
+     - 0
+
+The endpoints that would end under 0 ps after extraction had each estimate
+been raised to a margin m are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - m = 10
+     - m = 15
+     - m = 20
+     - m = 25
+     - m = 30
+     - m = 35
+   * - Scan input
+     - 5
+     - 4
+     - 4
+     - 3
+     - 2
+     - 0
+   * - Data input
+     - 30
+     - 30
+     - 30
+     - 22
+     - 14
+     - 4
+
+Nine in ten of the endpoints that a 35 ps margin repairs are scan inputs,
+which lose little, while the data inputs that fail do so up to the largest
+margin. Global route now repairs hold at 35 ps with the scan inputs set
+aside and then at 15 ps on every endpoint (``flow/global_route.tcl``). On
+full-17's estimate that repairs about 2,100 data inputs at 35 ps and 21
+scan inputs at 15 ps, instead of about 22,500 endpoints, and leaves four
+scan inputs and four data inputs predicted under 0 ps, against four data
+inputs at a uniform 35 ps. The change is not yet through a routed run, and
+full-20 keeps the uniform margin of its commit.
+
+6.7 Not checked
 ---------------
 
 Only drt-17 finished a detailed route, and only the router judged it. Full-20's hold
 repair, detailed route, repair after routing and sign-off are still to
 come, so its placement, clock tree and repair at global route are not yet
-checked against extraction. The hold margin of 35 ps is not yet shown to
-be needed over every endpoint. The early leaf of ``row_released`` is
+checked against extraction. The hold loss of section 6.6 comes from
+full-17 alone, and the split hold repair has not run. The early leaf of ``row_released`` is
 understood but not repaired, and the port taps do not move early leaves.

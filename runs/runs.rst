@@ -303,3 +303,15 @@ y = 95 to 225 um, where full-17's router left most of its markers.
      - 0
      - full-17's
      - Placement from the data flow, section 6.5
+   * - hold-17
+     - 0ed82c5 scripts on full-17's global route and extraction
+     - 14
+     - hold timing at FF, estimate against extraction
+     - not timed
+     - not timed
+     - loss 1.9 (scan inputs), 5.4 (data inputs), mean
+     - full-17's
+     - full-17's
+     - full-17's
+     - full-17's
+     - Placement from the data flow, section 6.6

@@ -91,7 +91,7 @@ Since full-17 the flow buffers every switching port at its pin and every
 SRAM output in its pin channel, keeps one site of padding beside each cell,
 estimates wires with resistance and capacitance calibrated against
 full-17's extraction, repairs at global route with 30 ps of setup and 35 ps
-of hold margin, builds leaf clusters of 20 within 30 um with taps for late
+of hold margin (15 ps on scan inputs), builds leaf clusters of 20 within 30 um with taps for late
 port-register leaves, and swaps threshold voltages on the routed database
 before finish (runs/routing-closure.rst). On full-17's routed database the
 swaps alone took setup from -119.4 to -77.2 ps without moving a wire (run
@@ -113,7 +113,12 @@ repair and detailed route had not ended when this was written. Run drt-17 routed
 passes no longer capped. It repeated full-17's first four passes exactly
 and ended with no marker after nine, in 2 hours 1 minute, so the middle
 band's markers in full-17 came from stopping the router after four passes
-(runs/routing-closure.rst, section 6.5).
+(runs/routing-closure.rst, section 6.5). Over every hold endpoint of
+full-17, extraction took 1.9 ps from scan inputs and 5.4 ps from other data
+inputs on average, so global route now repairs hold at 35 ps with the scan
+inputs set aside and then at 15 ps on every endpoint, which on full-17's
+estimate cuts the repaired endpoints from about 22,500 to about 2,100
+(section 6.6). No routed run has used this yet.
 
 Open, each listed in `signoff/pending`: the router's last markers and the
 routing, drc and lvs misses at them, setup, hold, clock port skew and slew,
