@@ -688,6 +688,13 @@ been raised to a margin m are given in the following table.
      - 14
      - 4
 
+The loss on the scan inputs is almost all clock arrival (91% on the 50
+worst). The estimate puts every capture clock pin later than extraction,
+by 50.8 ps on average with a deviation of 11.3 ps, and that deviation
+becomes skew. The four data inputs still under 0 ps at 35 ps are
+``u_save_restore.g_entry[0..3].entry[8]/D``, fed from ``sr_rest_data[8]``
+and losing 36.0 to 37.9 ps.
+
 Nine in ten of the endpoints that a 35 ps margin repairs are scan inputs,
 which lose little, while the data inputs that fail do so up to the largest
 margin. Global route now repairs hold at 35 ps with the scan inputs set
