@@ -702,8 +702,21 @@ aside and then at 15 ps on every endpoint (``flow/global_route.tcl``). On
 full-17's estimate that repairs about 2,100 data inputs at 35 ps and 21
 scan inputs at 15 ps, instead of about 22,500 endpoints, and leaves four
 scan inputs and four data inputs predicted under 0 ps, against four data
-inputs at a uniform 35 ps. The change is not yet through a routed run, and
-full-20 keeps the uniform margin of its commit.
+inputs at a uniform 35 ps. Run hold-20p ran the split repair on full-20's
+``4_cts.odb`` with the placement estimate, as a check of the commands. The
+first pass found 3,677 endpoints and inserted 1,258 buffers, the second
+found 201 and inserted 225, in about eight minutes, and hold ended at
++15.0 ps. Full-20's uniform repair at global route had run for 110 minutes
+on its 24,390 endpoints by then. The change is not yet through a routed
+run, and full-20 keeps the uniform margin of its commit.
+
+::
+
+    [INFO RSZ-0046] Found 3677 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1258 hold buffers.
+    [INFO RSZ-0046] Found 201 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 225 hold buffers.
+    worst slack min 15.0
 
 6.7 Not checked
 ---------------
