@@ -9,8 +9,9 @@ open_stage $build_dir/5_1_grt.odb
 # ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
-# The router stops after 30 passes. On a design that still has markers then
-# the later passes seldom converge, and the database is saved for repair.
+# The router stops after 30 passes. Markers can fall late, as in run drt-17
+# (1,082 after four passes, none after nine), so the limit is kept high. A
+# design with markers left after 30 passes is saved for repair.
 # Each pass writes its own marker report, since a pass takes up to an hour
 # here and a stopped run saves no database.
 if {![grt::have_routes]} {
