@@ -409,6 +409,10 @@ for {set level 0} {$level < [llength $reset_branch]} {incr level} {
 puts [format "reset clock: level %d, synchroniser %.1f ps, register mean %.1f ps at the slow corner" \
   $level $reset_arrival $register_mean]
 
+# The chains are restitched before the taps, since the last register of a
+# chain drives its scan_out port and is a port register too.
+source $flow_dir/scan_reorder.tcl
+
 # ----------------------------------------------------------------------------
 # Port register taps
 # ----------------------------------------------------------------------------
@@ -417,13 +421,20 @@ puts [format "reset clock: level %d, synchroniser %.1f ps, register mean %.1f ps
 # full-18, the taps left 112 port registers 63 to 82 ps late at SS.
 # The port registers sit beside their pins, and those at the west edge end
 # late on the tree, up to 80 ps after the register mean at SS in run
-# full-17, where sign-off allows 62.5 ps. A leaf that clocks port registers
-# more than port_late after the mean is fed by a BUFx16f tap beside the
-# branch buffer two levels up, or three if it is more than port_very_late
-# behind. A leaf wired straight to the higher net slows that net instead.
-set port_late       30.0
-set port_very_late  70.0
-set port_tap_buffer BUFx16f_ASAP7_75t_L
+# full-17, where sign-off allows 62.5 ps. Leaves that clock port registers
+# more than port_late after the mean, behind a buffer or a clock gate, are
+# grouped by the branch net two levels up, and each group is fed by a
+# BUFx16f tap from that net.
+#
+# A tap beside its branch buffer left the west leaves 96 ps late in run
+# full-20, since its own net then ran over 100 um to them. Each tap is
+# therefore placed most of the way from its feed towards its leaves, and a
+# group still late is fed from one level higher, up to three times.
+set port_late        30.0
+set port_tap_level   2
+set port_tap_climbs  3
+set port_tap_reach   0.7
+set port_tap_buffer  BUFx16f_ASAP7_75t_L
 set data_ports [lmap port [all_inputs] {
   if {[get_full_name $port] in {core_clk ahb_clk core_rst_n ahb_rst_n scan_en scan_mode}} continue
   set port
@@ -439,9 +450,37 @@ foreach pin [concat [get_fanout -from $data_ports -endpoints_only -flat] \
   set leaf_net [$clock_pin getNet]
   if {[[lindex [clock_branch_of_net $leaf_net] end] getName] ne "core_clk"} continue
   set driver [driver_iterm $leaf_net]
-  if {$driver eq "" || [string match ICG* [[[$driver getInst] getMaster] getName]]} continue
+  if {$driver eq ""} continue
   dict set port_leaves [$leaf_net getName] registers [$inst getName] $inst
   dict set port_leaves [$leaf_net getName] buffer [$driver getInst]
+}
+
+# A leaf is driven by a buffer or by a clock gate, whose clock comes in on CLK
+proc clock_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+proc leaf_offset {leaf register_mean} {
+  return [expr {[mean_register_arrival [dict values [dict get $leaf registers]] slow] - $register_mean}]
+}
+
+# Tap at port_tap_reach of the way from its feed's driver to its leaves
+proc place_tap {tap feed leaves reach} {
+  lassign [[[driver_iterm $feed] getInst] getLocation] feed_x feed_y
+  set sum_x 0
+  set sum_y 0
+  foreach buffer $leaves {
+    lassign [$buffer getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $leaves]
+  $tap setLocation [expr {int($feed_x + $reach * ($sum_x / $count - $feed_x))}] \
+                   [expr {int($feed_y + $reach * ($sum_y / $count - $feed_y))}]
 }
 
 estimate_parasitics -placement
@@ -449,33 +488,67 @@ set register_mean [mean_register_arrival [concat $gated_sample $free_sample] slo
 set tap_master    [[ord::get_db] findMaster $port_tap_buffer]
 set taps          [dict create]
 dict for {name leaf} $port_leaves {
-  set offset [expr {[mean_register_arrival [dict values [dict get $leaf registers]] slow] - $register_mean}]
+  set offset [leaf_offset $leaf $register_mean]
   if {$offset <= $port_late} continue
   set buffer [dict get $leaf buffer]
-  set branch [clock_branch_of_net [[$buffer findITerm A] getNet]]
-  set level  [expr {min($offset > $port_very_late ? 3 : 2, [llength $branch] - 2)}]
-  if {$level < 1} continue
-  set feed   [lindex $branch $level]
-  if {![dict exists $taps [$feed getName]]} {
-    set index  [expr {[dict size $taps] + 1}]
-    set beside [[driver_iterm [lindex $branch [expr {$level - 1}]]] getInst]
-    set tap    [odb::dbInst_create $block $tap_master port_clock_tap_$index]
-    $tap setLocation {*}[$beside getLocation]
-    $tap setPlacementStatus PLACED
-    set tap_net [odb::dbNet_create $block port_clock_tap_net_$index]
-    $tap_net setSigType CLOCK
-    [$tap findITerm Y] connect $tap_net
-    [$tap findITerm A] connect $feed
-    dict set taps [$feed getName] $tap_net
+  set branch [clock_branch_of_net [[clock_input $buffer] getNet]]
+  if {[llength $branch] < $port_tap_level + 2} continue
+  set key [[lindex $branch $port_tap_level] getName]
+  if {![dict exists $taps $key]} {
+    dict set taps $key [dict create branch $branch level $port_tap_level leaves {} buffers {}]
   }
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [dict get $taps [$feed getName]]
-  puts [format "port tap: %s %+.1f ps behind the mean, fed %d levels up" $name $offset $level]
+  dict with taps $key {
+    lappend leaves  $name
+    lappend buffers $buffer
+  }
+  puts [format "port tap: %s %+.1f ps behind the mean" $name $offset]
+}
+
+set index 0
+dict for {key group} $taps {
+  incr index
+  set tap     [odb::dbInst_create $block $tap_master port_clock_tap_$index]
+  $tap setPlacementStatus PLACED
+  set tap_net [odb::dbNet_create $block port_clock_tap_net_$index]
+  $tap_net setSigType CLOCK
+  [$tap findITerm Y] connect $tap_net
+  foreach buffer [dict get $group buffers] {
+    set input [clock_input $buffer]
+    $input disconnect
+    $input connect $tap_net
+  }
+  set feed [lindex [dict get $group branch] [dict get $group level]]
+  [$tap findITerm A] connect $feed
+  place_tap $tap $feed [dict get $group buffers] $port_tap_reach
+  dict set taps $key tap $tap
+}
+
+for {set climb 0} {$climb <= $port_tap_climbs} {incr climb} {
+  estimate_parasitics -placement
+  set climbing 0
+  dict for {key group} $taps {
+    set worst -1e9
+    foreach name [dict get $group leaves] {
+      set worst [expr {max($worst, [leaf_offset [dict get $port_leaves $name] $register_mean])}]
+    }
+    set tap   [dict get $group tap]
+    set level [dict get $group level]
+    puts [format "port tap: %s level %d, %d leaves, latest %+.1f ps behind the mean" \
+      [$tap getName] $level [llength [dict get $group leaves]] $worst]
+    if {$worst <= $port_late || $climb == $port_tap_climbs
+        || $level + 2 >= [llength [dict get $group branch]]} continue
+    incr level
+    set feed  [lindex [dict get $group branch] $level]
+    set input [$tap findITerm A]
+    $input disconnect
+    $input connect $feed
+    place_tap $tap $feed [dict get $group buffers] $port_tap_reach
+    dict set taps $key level $level
+    incr climbing
+  }
+  if {$climbing == 0} break
 }
 puts "port tap: [dict size $taps] taps for [dict size $port_leaves] port register leaves"
-
-source $flow_dir/scan_reorder.tcl
 
 # ----------------------------------------------------------------------------
 # Timing repair with the built tree
