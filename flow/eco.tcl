@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Threshold voltage repair of the routed edec
+# Timing and electrical repair of the routed edec
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
@@ -16,7 +16,11 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # Routed parasitics
 # ----------------------------------------------------------------------------
 # The parasitics come from a session of their own (eco_extract.tcl), since
-# extraction drops the router's patches and this database is saved.
+# extraction drops the router's patches and this database is saved. The
+# placement estimate is made first, so that the repair estimates the nets
+# that it builds from their placement, while the extracted parasitics read
+# over it stand for every net that the router made.
+estimate_parasitics -placement
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/5_2_route.spef
 }
@@ -24,44 +28,138 @@ puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+puts "eco: slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
 
 # ----------------------------------------------------------------------------
-# Threshold voltage swaps
+# Cells and nets before repair
 # ----------------------------------------------------------------------------
-# The kit's three threshold voltages share every cell's layout apart from
-# the implant, so a swap keeps the cell's place, pins and wires, and the
-# routed database needs no new route. Sizing and buffers would move pins
-# and need the detailed router over the whole block (runs/routing-closure.rst),
-# so they are left to the stages before routing.
-proc footprint {inst} {
-  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
-  return [list $name {*}[$inst getLocation] [$inst getOrient]]
+# Every cell that was there before is locked, so that only new and resized
+# cells are legalized, and only the nets whose pins changed lose their
+# wires. The router keeps every other wire through its first three passes.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
 }
 
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [footprint $inst]
+proc signal_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend nets $net
+    }
+  }
+  return $nets
 }
 
-# The repair crashes (signal 11) on a routed database unless the global
-# router's incremental mode is open, which this stage otherwise leaves
-# unused.
-set setup_margin 5
-global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -max_iterations 2000
-global_route -end_incremental
+# The kit's threshold voltages share each cell's layout apart from the
+# implant, so a swap keeps the footprint.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} name
+  return $name
+}
 
-set changed {}
+array set pins_before {}
+foreach net [signal_nets $block] {
+  set pins_before([$net getName]) [net_pins $net]
+}
+array set status_before {}
+array set place_before  {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![info exists before($name)] || $before($name) ne [footprint $inst]} {
-    lappend changed $name
+  set status_before($name) [$inst getPlacementStatus]
+  set place_before($name)  [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {$status_before($name) eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
-if {[llength $changed] || [array size before] != [llength [$block getInsts]]} {
-  error "eco: [llength $changed] cells changed footprint or place, among them [lrange $changed 0 4]"
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+# The repair crashes (signal 11) on a routed database unless the global
+# router's incremental mode is open. Slew comes first, because after a
+# timing repair repair_design estimates every net from the global route,
+# which the detailed router has left behind (RSZ-0074). Threshold voltage
+# swaps come before sizing and buffers, since they move no wire.
+set slew_margin  5
+set setup_margin 5
+set hold_margin  5
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
-puts "eco: after repair"
+global_route -start_incremental -congestion_iterations 5 -allow_congestion
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+puts "eco: after slew repair, slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -max_iterations 2000
+puts "eco: after threshold voltage swaps"
+report_worst_slack -max -digits 1
+report_tns -digits 1
+repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+
+# A resized cell may grow into its neighbour's padding, so it is unlocked
+# and legalized with the new ones.
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists place_before($name)] && $status_before($name) eq "PLACED"
+      && [footprint [lindex $place_before($name) 0]] ne [footprint [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists status_before($name)]} {
+    $inst setPlacementStatus $status_before($name)
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Route of the changed nets
+# ----------------------------------------------------------------------------
+set touched {}
+foreach net [signal_nets $block] {
+  set name [$net getName]
+  if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    lappend touched $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists place_before($name)]} continue
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[footprint [lindex $place_before($name) 0]] ne [footprint [lindex $now 0]]
+      || [lrange $place_before($name) 1 end] ne [lrange $now 1 end]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend touched $net
+      }
+    }
+  }
+}
+set touched [lsort -unique $touched]
+set added [expr {[llength [$block getInsts]] - [array size place_before]}]
+puts "eco: $added cells added, $resized resized, [llength $touched] nets to route again"
+foreach net $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_iterations 5 -allow_congestion
+if {[llength $touched]} {
+  route_in_detail $build_dir/5_3_eco_drc.rpt
+}
+puts "eco: after repair, new nets estimated"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

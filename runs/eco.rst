@@ -168,9 +168,100 @@ reset's 1.25 ns bound. The repair stage therefore stays out of the chain
 to ``finish``, which reads the router's database as in full-17, and
 ``make eco`` builds it alone until the repair estimates its new nets.
 
-4 Not checked
+4 Repair with estimated new nets
+================================
+
+4.1 Runs eco-17e and eco-17f
+----------------------------
+
+Eco-17b judged the nets of its new buffers as free, since the repair read
+extracted parasitics and had no estimate for what it built. The stage now
+makes a placement estimate of every net first and reads the extraction of
+the routed database over it (``flow/eco.tcl``), so that a new net is
+estimated from its placement and every routed net keeps its extracted
+values. Cells that were placed before the repair are locked, a resized
+cell is unlocked so that it is legalized with the new ones, and only the
+nets whose pins changed lose their wires. The repair runs in one window of
+the global router's incremental mode, slew first, because after a timing
+repair ``repair_design`` estimated every net from the global route and
+stopped on a net whose route the detailed router had changed (RSZ-0074).
+
+Runs eco-17e and eco-17f ran this stage at commit 0e5e934 with the script
+of the working tree on 8 threads, on drt-17's routed database (full-17's
+netlist, no router marker) with its own extraction. The repair is the same
+in both. Eco-17e routed the changed nets globally with the router's
+defaults, which took about 40 minutes on one thread. Eco-17f set the
+flow's layer adjustments and five extra iterations, and its global route
+took a few minutes. Both ended with congestion (GRT-0115). The repair's
+figures are given in the following table, from the stage's log. Slack is
+on the extraction with the new nets estimated.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Slew misses
+     - Cells
+   * - before repair
+     - -119.3
+     - -46,120.2
+     - -10.0
+     - 2,977
+     -
+   * - slew repair
+     - -119.3
+     - -37,680.5
+     - -10.0
+     - 30
+     - 1,610 buffers, 192 resized
+   * - threshold voltage swaps
+     - -77.3
+     - -385.9
+     - -10.0
+     - 30
+     - 1,116 swaps
+   * - sizing, pin swaps, buffers
+     - -69.3
+     - -165.6
+     - -10.0
+     - 30
+     - 92 buffers, 228 sized up, 48 pin swaps
+   * - hold repair
+     - -69.3
+     - -165.6
+     - +5.0
+     - 30
+     - 41 buffers
+
+The repair added 1,743 cells and resized 373 whose layout changed, and
+3,933 nets lost their wires. The detailed router's first three passes keep
+every wired net and route only the others. Its first pass read the whole
+block and grew fast in both runs, and both were stopped in that pass to
+keep memory for run full-20's global route beside them.
+
+::
+
+    eco-17e  Completing 10% with 0 violations.      elapsed time = 00:03:58, memory = 36243.23 (MB).
+    eco-17f  Completing 10% with 0 violations.      elapsed time = 00:03:22, memory = 31177.23 (MB).
+    eco-17f  Completing 20% with 9697 violations.   elapsed time = 00:08:27, memory = 39330.08 (MB).
+    eco-17f  Completing 30% with 22082 violations.  elapsed time = 00:11:20, memory = 40926.45 (MB).
+
+The markers rise where the new nets cross the middle band, in which the
+kept wires leave them no free track until the later passes may move those
+wires. A repair of this size thus costs a detailed route of the whole
+block. The slew repair is most of it (1,610 of 1,743 cells), and it comes
+from full-17's flow, which had no buffers at the SRAM outputs and no
+calibrated estimate at global route. The same stage on a database of the
+current flow is expected to change far fewer nets. That was not run.
+
+5 Not checked
 =============
 
-The repaired database was not signed off, and its own checks did not run.
-Its figures come from the flow's finish report only. The incremental
-global route's congestion was not mapped.
+Eco-17b's repaired database was not signed off, and its own checks did
+not run. Its figures come from the flow's finish report only. The
+incremental global route's congestion was not mapped in any run. Eco-17e
+and eco-17f were stopped in the router's first pass, so whether the router
+over kept wires converges, and at what cost, was not seen.

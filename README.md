@@ -199,7 +199,7 @@ block for the chip top.
 | `make clock-tree` | clock trees, SRAM clock lead, scan restitching and repair, `4_cts.odb` |
 | `make global-route` | global route and repair, `5_1_grt.odb` |
 | `make route` | detailed route, `5_2_route.odb`, at most `ROUTE_PASSES` passes (30) on `ROUTE_THREADS` threads |
-| `make eco` | threshold voltage swaps for setup on the routed layout, with its parasitics from `5_2_route.spef`, `5_3_eco.odb`, which `make finish` reads |
+| `make eco` | repair of the routed layout on its own extraction (`5_2_route.spef`): slew, threshold voltage swaps, sizing and hold, with the changed nets routed again, `5_3_eco.odb`, which `make finish` reads |
 | `make finish` | fill, final database, netlist, DEF and SPEF, `6_final.odb` |
 | `make gds` | the merged GDS, `6_final.gds` |
 | `make views` | hand-off views in `build/flow/edec/handoff/` from the final files alone: GDS, abstract LEF, Liberty models at SS and FF, netlist, SPEF and the SDC of each mode at SS and FF |
