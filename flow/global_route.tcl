@@ -52,13 +52,22 @@ set scan_inputs [get_pins -quiet */SI]
 if {![llength $scan_inputs]} {
   error "no scan input found for the hold repair"
 }
+#
+# Hold is repaired on the placement estimate inside one incremental window
+# of the global router. On the global route estimate each hold buffer
+# started a reroute that scans the whole grid, and full-20's first pass of
+# 3,134 endpoints ran for more than 90 minutes. The same repair on the
+# placement estimate took 8 minutes (run hold-20p), and its lighter wires
+# make data paths faster, which errs towards more hold buffers.
 set_false_path -hold -to $scan_inputs
+estimate_parasitics -placement
+global_route -start_incremental -congestion_iterations 5 -allow_congestion
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 unset_path_exceptions -hold -to $scan_inputs
 repair_timing -hold -hold_margin $scan_hold_margin -setup_margin $setup_margin
-global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $build_dir/5_1_congestion_timing.rpt
 check_placement -verbose
 save_stage 5_1_grt
 
