@@ -727,3 +727,162 @@ come, so its placement, clock tree and repair at global route are not yet
 checked against extraction. The hold loss of section 6.6 comes from
 full-17 alone, and the split hold repair has not run. The early leaf of ``row_released`` is
 understood but not repaired, and the port taps do not move early leaves.
+
+
+7 Port register clocks and run full-21
+=======================================
+
+7.1 Port registers of full-20
+-----------------------------
+
+Sign-off's clock check wants every register on a port path within 5% of
+the period (62.5 ps) of the mean register arrival at every corner. Probe
+skew-20 timed full-20's tree database on the placement estimate, one
+corner a session, and took the port registers as the endpoints that data
+inputs reach and the start points that reach outputs, scan ports
+included. The mean over the 24,394 core_clk registers was 563.5 ps at SS
+and 352.8 ps at FF. Of 1,111 port registers, 175 were further than 62.5 ps
+from it at SS and 122 at FF, all late. The latest was
+``u_tile_input.beat_data_reg[40]`` at +96.3 ps, and the late ones were the
+west edge's save data (100), tile-input beat data (64) and a few of their
+neighbours.
+
+The tree stage had fed these leaves from a BUFx16f tap beside the branch
+buffer one level below the feed. Tap 3 sat at (63.7, 168.5) um and drove
+leaf buffers down to (9.3, 96.7) um, and the 120 um net cost 123 ps from the
+tap's output to the leaf's.
+
+::
+
+    port_clock_tap_net_3   BUFx16f_ASAP7_75t_L  at 63720 168480  out 534.4 fanout 8
+    clknet_leaf_21         BUFx8_ASAP7_75t_L    at  9342  96660  out 657.6 fanout 21
+
+Moving the three taps of the database half way and 0.8 of the way
+towards their leaves (probe tap-move) took ``beat_data_reg[40]`` from
+659.9 to 625.7 and 622.3 ps, still 58 to 62 ps behind the mean.
+
+7.2 Taps towards their leaves
+-----------------------------
+
+The tree stage now groups the late leaves by the branch net two levels up,
+places each group's tap 0.7 of the way from its feed towards the group's
+leaf buffers, and feeds a group that is still more than 30 ps late from one
+level higher, up to three times (commit a59fa1d). Leaves behind a clock
+gate are handled alike, and the chains are restitched before the taps,
+since the last register of a chain drives its ``scan_out`` port.
+
+Probes cts-21 and cts-21b ran the stage on full-20's placed database with 8
+threads, cts-21 before gated leaves were included and cts-21b with them,
+both with the chains restitched after the taps. Their results are given in
+the following table against full-20, from the stage's logs and probe
+skew-20's script.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Full-20
+     - Cts-21
+     - Cts-21b
+   * - Taps
+     - 3
+     - 6
+     - 11
+   * - Port registers over 62.5 ps at SS
+     - 175
+     - 1
+     - 1
+   * - Port registers over 62.5 ps at FF
+     - 122
+     - 0
+     - 0
+   * - Latest port register at SS (ps behind the mean)
+     - +96.3
+     - +75.5
+     - +76.2
+   * - Setup WNS / TNS after the stage's repair (ps)
+     - -98.2 / -459.7
+     - +0.9 / 0.0
+     - +5.4 / 0.0
+   * - Hold WNS after the stage's repair (ps)
+     - +11.3
+     - +11.3
+     - +11.3
+   * - Least SRAM clock lead at FF (ps)
+     - 55.4
+     - 55.6
+     - 60.6
+
+The one register left over in both probes is
+``u_tile_input.g_thread[1].u_fifo.window_reg[9]``, the end of a chain,
+whose leaf was not yet a port leaf when the taps were placed. Commit
+a59fa1d moves the restitching ahead of the taps for it. That order was
+not probed and is first run in full-21.
+
+The two probes ran the same script on the same database and thread count
+up to the taps, yet their SRAM clock leads differ from the first bank on
+(70.5 against 64.8 ps at FF for bank 0 at the same level). The tree stage
+therefore does not repeat exactly at 8 threads. The cause was not looked
+for.
+
+7.3 Hold repair at global route
+-------------------------------
+
+Full-20's global route stage was let run past its setup repair, with its
+make stopped so that detailed route would not start. Its first hold pass
+(35 ps of margin, scan inputs aside) found 3,134 endpoints and had printed
+no progress after 100 minutes, when it was stopped. A stack sample showed
+each hold buffer starting an update of the global route that scans the
+whole grid.
+
+::
+
+    grt::FastRouteCore::check2DEdgesUsage()
+    grt::GlobalRouter::updateDirtyRoutes(bool)
+    est::EstimateParasitics::updateParasitics()
+    rsz::RepairHold::makeHoldDelay(...)
+
+The stage now repairs hold on the placement estimate inside one window of
+the global router's incremental mode and routes the new nets once at its
+end (commit 12657d3). Probe grt-20h ran that stage on full-20's tree
+database with its slew and setup repair left out. The two hold passes
+took a few minutes, and the global route estimate then read -7.8 ps of
+hold at the worst endpoint, against +15.0 ps on the placement estimate.
+
+::
+
+    [INFO RSZ-0046] Found 3618 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1176 hold buffers.
+    [INFO RSZ-0046] Found 165 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 187 hold buffers.
+    worst slack min -7.8
+
+The hold left on the global route estimate goes to the repair after
+routing, which reads the extraction.
+
+7.4 Run full-21
+---------------
+
+Run full-21 is ``make signoff FLOW_THREADS=6 ROUTE_THREADS=14`` in a clean
+clone at commit db866f3, whose tree stage is a59fa1d's, brought to commit
+12657d3 before its global route. Its synthesis, floorplan and placement
+are full-20's, copied into its build folder and kept by their content
+stamps, so it starts at the tree stage.
+
+Its tree stage placed 8 taps for 142 port register leaves, and after
+climbing every tapped group was within +24.4 ps of the mean. The stage
+ended at +4.0 ps of setup (TNS 0.0) and +7.4 ps of hold, with the least
+SRAM clock lead at FF 55.2 ps. Probe skew-20's script on full-21's tree
+database found all 1,111 port registers within the window, from -51.9 to
++31.6 ps at SS and from -33.6 to +27.8 ps at FF, about means of 571.1 and
+359.9 ps.
+
+::
+
+    port tap: port_clock_tap_6 level 4, 7 leaves, latest +11.8 ps behind the mean
+    port tap: port_clock_tap_8 level 4, 1 leaves, latest +1.4 ps behind the mean
+    port tap: 8 taps for 142 port register leaves
+    worst slack max 4.0
+    worst slack min 7.4
+
+Its global route was running when this was written.

@@ -280,17 +280,53 @@ y = 95 to 225 um, where full-17's router left most of its markers.
      - 24,472 (placed)
      - Placement from the data flow, section 6.3
    * - full-20
-     - 0ed82c5, clean clone
+     - 0ed82c5, clean clone, global route at 0e5e934
      - 14
-     - clock tree; global route running when recorded
-     - -98.2 (tree)
-     - -459.7
-     - +11.3 (tree)
+     - clock tree; global route with setup repair, stopped in hold repair
+     - -36.2 (global route, after repair)
+     - -98.5
+     - -82.0 (global route, before hold repair)
      - 20
-     - not yet routed
-     - not yet routed
+     - not routed
+     - not routed
      - 23,786 (tree)
-     - Placement from the data flow, section 6.4
+     - Placement from the data flow, sections 6.4 and 7
+   * - cts-21, cts-21b
+     - full-20's placement, tree stage of the working tree before a59fa1d
+     - 14
+     - clock tree
+     - +0.9, +5.4 (tree)
+     - 0.0
+     - +11.3 (tree)
+     - not routed
+     - not routed
+     - not routed
+     - not recorded
+     - Placement from the data flow, section 7.2
+   * - eco-17e, eco-17f
+     - working tree of db866f3 on drt-17's route
+     - 14
+     - repair after routing; router stopped in its first pass
+     - -69.3 (extracted, new nets estimated)
+     - -165.6
+     - +5.0
+     - drt-17's, congestion after the incremental route
+     - 22,082 at 30% of pass 0 (eco-17f)
+     - not counted
+     - not recorded
+     - Repair after routing, section 4
+   * - full-21
+     - db866f3, clean clone, global route at 12657d3
+     - 14
+     - clock tree running when recorded
+     - not yet timed
+     - not yet timed
+     - not yet timed
+     - not yet routed
+     - not yet routed
+     - not yet routed
+     - not yet recorded
+     - Placement from the data flow, section 7.4
    * - drt-17
      - 2eba71c on full-17's global route
      - 14

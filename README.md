@@ -90,35 +90,42 @@ gatesim, crossings, exceptions, sdc, grid, power and ir.
 Since full-17 the flow buffers every switching port at its pin and every
 SRAM output in its pin channel, keeps one site of padding beside each cell,
 estimates wires with resistance and capacitance calibrated against
-full-17's extraction, repairs at global route with 30 ps of setup and 35 ps
-of hold margin (15 ps on scan inputs), builds leaf clusters of 20 within 30 um with taps for late
-port-register leaves, and swaps threshold voltages on the routed database
-before finish (runs/routing-closure.rst). On full-17's routed database the
-swaps alone took setup from -119.4 to -77.2 ps without moving a wire (run
-eco-17d). Unit fences from the data flow were tried and routed globally
-worse than the free placement, and the crossbar's own demand fits the band
-at every cut, so the units stay free and the crossbar is kept (Merula-EDEC
-floorplan note, section 8). A stricter set of global route adjustments was
-tried and withdrawn, since full-17's router had been stopped after four
-passes while its markers still fell. Removing ABC's buffers before
-placement made placed setup far worse (-391.2 against -24.2 ps) and was
-not adopted.
+full-17's extraction, and repairs at global route with 30 ps of setup
+margin and 35 ps of hold margin (15 ps on scan inputs), the hold on the
+placement estimate. The clock tree has leaf clusters of 20 within 30 um,
+and late port-register leaves are fed by taps placed towards them from a
+branch high enough to bring them near the mean arrival. The repair after
+routing reads the routed extraction, estimates its own new nets from
+placement, repairs slew, swaps threshold voltages, sizes and repairs hold
+with the old cells locked, and routes only the changed nets again
+(runs/routing-closure.rst, runs/eco.rst). Unit fences from the data flow
+were tried and routed globally worse than the free placement, and the
+crossbar's own demand fits the band at every cut, so the units stay free
+and the crossbar is kept (Merula-EDEC floorplan note, section 8). A
+stricter set of global route adjustments was tried and withdrawn, since
+full-17's router had been stopped after four passes while its markers
+still fell. Removing ABC's buffers before placement made placed setup far
+worse (-391.2 against -24.2 ps) and was not adopted.
 
-Run full-20 (commit 0ed82c5, `FLOW_THREADS=6`) carries the current RTL. It
-placed at -24.2 ps, built its clock tree at -98.2 ps (8 endpoints, the
-worst an input path into an early leaf of the save/restore engine) and
-+11.3 ps of hold, and routed globally with 20 gcell edges of overflow.
-Setup repair at global route ended at -36.2 ps on 69 endpoints. Its hold
-repair and detailed route had not ended when this was written. Run drt-17 routed full-17's global route again with the router's
-passes no longer capped. It repeated full-17's first four passes exactly
-and ended with no marker after nine, in 2 hours 1 minute, so the middle
-band's markers in full-17 came from stopping the router after four passes
-(runs/routing-closure.rst, section 6.5). Over every hold endpoint of
-full-17, extraction took 1.9 ps from scan inputs and 5.4 ps from other data
-inputs on average, so global route now repairs hold at 35 ps with the scan
-inputs set aside and then at 15 ps on every endpoint, which on full-17's
-estimate cuts the repaired endpoints from about 22,500 to about 2,100
-(section 6.6). No routed run has used this yet.
+Run drt-17 routed full-17's global route again with the router's passes no
+longer capped. It repeated full-17's first four passes exactly and ended
+with no marker after nine, in 2 hours 1 minute (runs/routing-closure.rst,
+section 6.5). Run full-20 (commit 0ed82c5, `FLOW_THREADS=6`), the first
+with the current RTL, placed at -24.2 ps, built its clock tree at -98.2 ps
+and +11.3 ps of hold, routed globally with 20 gcell edges of overflow and
+ended setup repair at global route at -36.2 ps on 69 endpoints. It was
+stopped before detailed route, because its tree left 175 port registers
+outside sign-off's 62.5 ps window at SS, up to 96.3 ps late at the west
+edge (section 7.1). With the taps placed towards their leaves, the same
+placement left one register outside at SS and none at FF, and the tree
+stage met setup (+0.9 ps, probe cts-21). Hold repair on the global route
+estimate ran for more than 90 minutes at full-20's first pass, and on the
+placement estimate in a few minutes (section 7.3). Run full-21 takes these
+changes from the tree stage on, on full-20's placement. On drt-17 the
+repair after routing took setup from -119.3 to -69.3 ps, hold from -10.0 to
++5.0 ps and slew misses from 2,977 to 30, but its 3,933 rerouted nets drove
+the router's first pass to 22,082 markers at 30%, and it was stopped
+(runs/eco.rst, section 4).
 
 Open, each listed in `signoff/pending`: the router's last markers and the
 routing, drc and lvs misses at them, setup, hold, clock port skew and slew,
