@@ -257,11 +257,33 @@ from full-17's flow, which had no buffers at the SRAM outputs and no
 calibrated estimate at global route. The same stage on a database of the
 current flow is expected to change far fewer nets. That was not run.
 
+4.2 Run eco-17g
+---------------
+
+Eco-17g ran the same stage on drt-17's database with the slew repair and
+the sizing left out, to see the router over a small change. Threshold
+voltage swaps took setup to -77.3 ps, and hold repair inserted 37 buffers
+at 45 endpoints, so 74 nets lost their wires. The router's first pass
+found no marker in its first tenth, but it read the whole block as
+before, and its memory reached 37.2 GB on 6 threads by then. A guard
+stopped it when the machine had less than 5 GB left beside full-21's
+global route.
+
+::
+
+    eco: 37 cells added, 0 resized, 74 nets to route again
+        Completing 10% with 0 violations.
+        elapsed time = 00:03:53, memory = 37207.38 (MB).
+
+Memory in the first pass thus follows the block, not the change, and a
+repair after routing needs the machine to itself for at least one whole
+pass, about 40 minutes.
+
 5 Not checked
 =============
 
 Eco-17b's repaired database was not signed off, and its own checks did
 not run. Its figures come from the flow's finish report only. The
-incremental global route's congestion was not mapped in any run. Eco-17e
-and eco-17f were stopped in the router's first pass, so whether the router
-over kept wires converges, and at what cost, was not seen.
+incremental global route's congestion was not mapped in any run. Eco-17e,
+eco-17f and eco-17g were stopped in the router's first pass, so whether
+the router over kept wires converges, and at what cost, was not seen.

@@ -303,15 +303,15 @@ y = 95 to 225 um, where full-17's router left most of its markers.
      - not routed
      - not recorded
      - Placement from the data flow, section 7.2
-   * - eco-17e, eco-17f
-     - working tree of db866f3 on drt-17's route
+   * - eco-17e, eco-17f, eco-17g
+     - working tree of db866f3 on drt-17's route, eco-17g with hold repair alone
      - 14
      - repair after routing; router stopped in its first pass
-     - -69.3 (extracted, new nets estimated)
-     - -165.6
+     - -69.3, eco-17g -77.3 (extracted, new nets estimated)
+     - -165.6, eco-17g -568.1
      - +5.0
      - drt-17's, congestion after the incremental route
-     - 22,082 at 30% of pass 0 (eco-17f)
+     - 22,082 at 30% of pass 0 (eco-17f), 0 at 10% (eco-17g)
      - not counted
      - not recorded
      - Repair after routing, section 4
