@@ -885,4 +885,14 @@ database found all 1,111 port registers within the window, from -51.9 to
     worst slack max 4.0
     worst slack min 7.4
 
-Its global route was running when this was written.
+At TT on the placement estimate every register clock pin of full-21's
+tree was under sign-off's 60 ps. Four clock gates' clock pins were over,
+up to 87.9 ps at ``u_save_restore.g_row[2].u_gate``, each at the far end of
+a leaf net of the gate tree that spans 58 to 127 um from its BUFx8. Full-17's
+sign-off counted 24,476 clock pins, the flops and the lockup latch, so the
+gates are probably not judged, but that was not checked.
+
+Its global route left 4 gcell edges of overflow after the five extra
+iterations (full-20: 20), and before repair the estimate read -240.3 ps of
+setup and -44.7 ps of hold. The rest of the stage was running when this
+was written.
