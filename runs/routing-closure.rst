@@ -894,5 +894,56 @@ gates are probably not judged, but that was not checked.
 
 Its global route left 4 gcell edges of overflow after the five extra
 iterations (full-20: 20), and before repair the estimate read -240.3 ps of
-setup and -44.7 ps of hold. The rest of the stage was running when this
-was written.
+setup and -44.7 ps of hold. The slew repair found 2,460 misses and
+inserted 4,600 buffers in about 85 minutes on one thread. Setup repair
+took the estimate to -38.9 ps at 920 endpoints (TNS -890.2 ps). The hold
+repair on the placement estimate then inserted 7,540 buffers at 5,220
+endpoints and 252 at 211 scan inputs, in minutes. After it the global
+route estimate read -129.3 ps of setup (TNS -21,460.8 ps) and -4.5 ps of
+hold.
+
+::
+
+    [INFO RSZ-0046] Found 5220 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 7540 hold buffers.
+    worst slack max -129.3
+    worst slack min -4.5
+    tns max -21460.8
+
+7.5 Setup lost to hold buffers
+------------------------------
+
+The worst paths after the hold repair start at the core reset
+synchroniser, whose clock leads the register mean by design
+(``reset_stage2_reg`` at 269.5 ps), and run through five hold buffers on
+the reset distribution's trunk to the clock gates of the tile-input
+FIFOs.
+
+::
+
+    269.5 ^ u_core_reset_sync.reset_stage2_reg$_DFF_PN0_/CLK
+    457.6 v hold11098/Y (BUFx2_ASAP7_75t_R)
+    503.6 v hold11104/Y (BUFx3_ASAP7_75t_SL)
+    573.7 v hold24140/Y (BUFx2_ASAP7_75t_R)
+    641.6 v hold24134/Y (BUFx2_ASAP7_75t_R)
+    717.9 v hold24141/Y (BUFx2_ASAP7_75t_R)
+   1657.8 v u_tile_input.g_thread[1].u_fifo.u_next_gate.u_cell/ENA
+    -129.3   slack (VIOLATED)
+
+The reset's lead makes its fan-out hold-critical. On the placement
+estimate its long distribution nets are faster than on the global route
+estimate, so the repair saw hold misses and setup room that the global
+route estimate does not, and the buffers it placed on the shared trunk
+delay every reset endpoint behind it. The five worst setup paths of the
+stage's timing report all start at the reset synchroniser and end at
+clock gates of the tile-input FIFOs. Setup was judged
+on the placement estimate during that repair with a margin of 30 ps, which
+did not cover the gap between the two estimates.
+
+The change of section 7.3 is thus not right as it stands. The repair on
+the placement estimate needs the reset fan-out set aside and repaired on
+the global route estimate, or a setup margin that covers the gap between
+the estimates, and each needs a probe from full-21's tree database. Full-21
+went on to detailed route with this database, so that the router's
+convergence and the repair after routing can be judged on it, but it
+cannot sign off on setup.

@@ -318,15 +318,15 @@ y = 95 to 225 um, where full-17's router left most of its markers.
    * - full-21
      - db866f3, clean clone, global route at 12657d3
      - 14
-     - clock tree running when recorded
-     - not yet timed
-     - not yet timed
-     - not yet timed
+     - global route; detailed route running when recorded
+     - -129.3 (global route, after hold repair); -38.9 before it
+     - -21,460.8
+     - -4.5 (global route)
+     - 4
      - not yet routed
      - not yet routed
-     - not yet routed
-     - not yet recorded
-     - Placement from the data flow, section 7.4
+     - 64,484 (global route)
+     - Placement from the data flow, sections 7.4 and 7.5
    * - drt-17
      - 2eba71c on full-17's global route
      - 14

@@ -121,7 +121,14 @@ placement left one register outside at SS and none at FF, and the tree
 stage met setup (+0.9 ps, probe cts-21). Hold repair on the global route
 estimate ran for more than 90 minutes at full-20's first pass, and on the
 placement estimate in a few minutes (section 7.3). Run full-21 takes these
-changes from the tree stage on, on full-20's placement. On drt-17 the
+changes from the tree stage on, on full-20's placement. Its tree has every
+port register within the window at SS and FF on the estimate, and its
+global route left 4 gcell edges of overflow and -38.9 ps of setup after
+repair. The hold repair on the placement estimate then put buffers on the
+reset distribution, whose synchroniser is clocked early by design, and
+setup on the global route estimate fell to -129.3 ps (section 7.5). That
+repair needs the reset fan-out set aside, and full-21 cannot sign off on
+setup. Its detailed route was running when this was written. On drt-17 the
 repair after routing took setup from -119.3 to -69.3 ps, hold from -10.0 to
 +5.0 ps and slew misses from 2,977 to 30, but its 3,933 rerouted nets drove
 the router's first pass to 22,082 markers at 30%, and it was stopped
