@@ -57,8 +57,11 @@ if {![llength $scan_inputs]} {
 # of the global router. On the global route estimate each hold buffer
 # started a reroute that scans the whole grid, and full-20's first pass of
 # 3,134 endpoints ran for more than 90 minutes. The same repair on the
-# placement estimate took 8 minutes (run hold-20p), and its lighter wires
-# make data paths faster, which errs towards more hold buffers.
+# placement estimate took 8 minutes (run hold-20p). Its lighter wires hide
+# setup loss. In run full-21 the buffers it put on the early
+# reset synchroniser's fan-out took setup on the global route estimate from
+# -38.9 to -129.3 ps (runs/routing-closure.rst, section 7.5). That fan-out
+# is still to be set aside here.
 set_false_path -hold -to $scan_inputs
 estimate_parasitics -placement
 global_route -start_incremental -congestion_iterations 5 -allow_congestion
