@@ -112,11 +112,17 @@ $(FLOW_BUILD)/4_cts.hash: $(FLOW_BUILD)/3_place.odb $(FLOW_SCRIPTS)/clock_tree.t
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash
 	$(call openroad_stage,4_cts,clock_tree.tcl)
 
-$(FLOW_BUILD)/5_1_grt.hash: $(FLOW_BUILD)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
+$(FLOW_BUILD)/5_1_1_grt_design.hash: $(FLOW_BUILD)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
+	$(content_stamp)
+
+$(FLOW_BUILD)/5_1_1_grt_design.odb: $(FLOW_BUILD)/5_1_1_grt_design.hash
+	$(call openroad_stage,5_1_1_grt_design,global_route.tcl)
+
+$(FLOW_BUILD)/5_1_grt.hash: $(FLOW_BUILD)/5_1_1_grt_design.odb $(FLOW_SCRIPTS)/global_route_timing.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
 	$(content_stamp)
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.hash
-	$(call openroad_stage,5_1_grt,global_route.tcl)
+	$(call openroad_stage,5_1_grt,global_route_timing.tcl)
 
 $(FLOW_BUILD)/5_2_route.hash: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_COMMON) flow-force
 	$(content_stamp)

@@ -1,0 +1,60 @@
+# ============================================================================
+# global_route_timing.tcl
+# Setup and hold repair on the global route estimate
+# ============================================================================
+
+source [file join [file dirname [info script]] open.tcl]
+source $flow_dir/stage_constraints.tcl
+source $flow_dir/reports.tcl
+open_stage $build_dir/5_1_1_grt_design.odb "slow fast"
+set ::clock_tree_built 1
+read_stage_constraints
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells $dont_use_cells]
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+# The database keeps no routes for the estimate, so the slew-repaired
+# placement is routed again with the same adjustments.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -verbose -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $build_dir/5_1_congestion_design.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+# The calibrated layer values leave a spread of about 30 ps of setup around
+# the extracted slack (runs/routing-closure.rst, section 2.5).
+set setup_margin 30
+repair_timing -setup -setup_margin $setup_margin
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+# Hold is repaired on the global route estimate, since the placement
+# estimate's faster long nets put hold buffers on the early reset's trunk
+# and took setup from -38.9 to -129.3 ps (run full-21). A margin of 10 ps
+# left 35 of full-17's endpoints under 0 ps after extraction, against 4 at
+# 35 ps, and takes far fewer buffers (runs/routing-closure.rst, section 6.6).
+# The rest is for the repair after routing.
+set hold_margin 10
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_iterations 5 -allow_congestion \
+  -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+check_placement -verbose
+save_stage 5_1_grt
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_stage 5_1_grt
