@@ -34,6 +34,10 @@ report_tns -digits 1
 # the extracted slack (runs/routing-closure.rst, section 2.5).
 set setup_margin 30
 repair_timing -setup -setup_margin $setup_margin
+# A second pass starts again from the endpoints left. On full-21's database
+# it took setup from -47.6 ps at 647 endpoints to -24.0 ps at 3 (run
+# grt-22p).
+repair_timing -setup -setup_margin $setup_margin
 
 # ----------------------------------------------------------------------------
 # Hold repair
@@ -43,7 +47,9 @@ repair_timing -setup -setup_margin $setup_margin
 # and took setup from -38.9 to -129.3 ps (run full-21). A margin of 10 ps
 # left 35 of full-17's endpoints under 0 ps after extraction, against 4 at
 # 35 ps, and takes far fewer buffers (runs/routing-closure.rst, section 6.6).
-# The rest is for the repair after routing.
+# The rest is for the repair after routing. On full-21's database this
+# repair found 431 endpoints and inserted 151 buffers in 8 minutes (run
+# grt-22p).
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
