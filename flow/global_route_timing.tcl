@@ -52,6 +52,16 @@ repair_timing -setup -setup_margin $setup_margin
 # grt-22p).
 set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# ----------------------------------------------------------------------------
+# Slew repair after timing repair
+# ----------------------------------------------------------------------------
+# The slew repair of the stage before was complete on its own route, yet
+# this stage ended with 702 slew misses at SS on full-22's first run (639
+# on full-21), up to 497.9 ps against 320 ps. They are repaired here on
+# the same estimate rather than after routing, where each new buffer costs
+# a route of its nets.
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
