@@ -947,3 +947,173 @@ the estimates, and each needs a probe from full-21's tree database. Full-21
 went on to detailed route with this database, so that the router's
 convergence and the repair after routing can be judged on it, but it
 cannot sign off on setup.
+
+
+8 Timing repair at global route and run full-22
+===============================================
+
+8.1 Cause
+---------
+
+Full-21's hold pass on the placement estimate started from -23.6 ps at its
+worst endpoint. Its 35 ps margin made 5,220 endpoints fail and called for
+7,540 buffers. Some went onto the long nets of the reset distribution,
+where the placement estimate timed each at a few picoseconds and the global
+route estimate timed the first at 188 ps (section 7.5). The margin, not
+the misses, set the buffer count. Section 6.6 shows that a margin of 10 ps
+leaves 35 of full-17's endpoints under 0 ps after extraction against 4 at
+35 ps, and the repair after routing takes those few.
+
+8.2 Probe grt-22p
+-----------------
+
+Probe grt-22p opened full-21's ``5_1_grt.odb``, removed the 8,616 hold
+buffers that its tree database did not hold, routed it globally again and
+ran a second setup pass and a hold pass at 10 ps, all on the global route
+estimate and on 4 threads. The steps are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Setup (ps)
+     - Hold (ps)
+     - Repair
+     - Time
+   * - Global route, hold buffers removed
+     - -47.6, TNS -848.0, 647 endpoints
+     - -42.9
+     -
+     - 5 min
+   * - Setup, 30 ps margin
+     - -24.0, TNS -39.8, 3 endpoints
+     -
+     - 109 buffers, 604 cells resized
+     - 6 min
+   * - Hold, 10 ps margin, 30 ps setup margin
+     - -24.0
+     - +10.0
+     - 151 buffers at 431 endpoints
+     - 8 min
+   * - Legalized, incremental global route
+     - -25.2, TNS -42.1
+     - +9.7
+     -
+     - 1 min
+
+On the global route estimate each hold buffer still starts an incremental
+route, but 151 of them took 8 minutes, against more than 100 minutes for
+full-20's pass at 35 ps.
+
+The worst path left, ``g_lane[0].u_lane.renormalize.search_range[11]`` to
+``g_lane[0].u_lane.search.symbol[2]``, lost 154 ps to clock skew. Its
+capture register is a port register fed by ``port_clock_tap_3``, and
+lane 0's search range registers sit on a late leaf. At SS the symbol
+registers' clock arrived at 579.0 to 579.1 ps, lane 0's search range
+registers at 663.9 to 677.4 ps on the placement estimate, and the mean register arrival is
+571.1 ps.
+
+8.3 Stages
+----------
+
+The global route stage is now two stages. ``flow/global_route.tcl`` routes
+globally and repairs slew and capacitance, about 75 minutes, and saves
+``5_1_1_grt_design.odb`` (commit ea20e12). ``flow/global_route_timing.tcl``
+routes that database again and repairs setup in two passes, hold at
+10 ps, and slew once more, and saves ``5_1_grt.odb`` (commits ea20e12,
+c51d155 and 0e092a5). The timing repair can thus be rerun without the
+slew repair.
+
+8.4 Run full-22
+---------------
+
+Run full-22 is ``make route FLOW_THREADS=6 ROUTE_THREADS=14`` in a clean
+clone at commit ea20e12, brought to c51d155 before its timing stage and to
+0e092a5 before that stage's second run. Its synthesis, placement and tree
+are full-21's, copied with their content stamps. The slew stage repeated
+full-21 exactly, from -240.3 ps of setup and -44.7 ps of hold to 2,460 slew
+misses repaired with 4,600 buffers, in 75 minutes.
+
+The first run of the timing stage routed the slew-repaired database again
+with 18 gcell edges of overflow and started from -194.1 ps of setup and
+-28.2 ps of hold. The two setup passes ended at -12.6 ps (118 endpoints)
+and +14.7 ps, and the hold pass found 399 endpoints under its margin and
+inserted 2 buffers. The stage ended at +11.6 ps of setup, TNS 0.0 ps, and
++7.4 ps of hold on the global route estimate.
+
+::
+
+    [INFO RSZ-0094] Found 118 endpoints with setup violations.
+    [INFO RSZ-0040] Inserted 145 buffers.
+    [INFO RSZ-0046] Found 399 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 2 hold buffers.
+    worst slack max 11.6
+    worst slack min 7.4
+    tns max 0.0
+
+But its report listed 702 slew misses at SS, up to 497.9 ps against
+320 ps (full-21: 639). The violation count read 723 on the slew stage's database routed afresh,
+and 789 on the first run's, so the misses come with a new route and
+not with the timing repair. The detailed router follows the guides of the
+last global route, so the timing stage now repairs slew once more after
+hold, on those routes. Its detailed route had started and was stopped in
+track assignment.
+
+The second run repeated the first up to its hold pass, then repaired 322
+slew misses with 532 buffers and 40 resized cells. It ended at +12.0 ps of
+setup, TNS 0.0 ps, and -13.5 ps of hold at one endpoint, the next at
++6.1 ps. That path, ``g_lane[1].u_lane.thread[1].history.write_head_data[235]``
+to ``g_station[1].u_station.bank_write_data[1003]``, runs through a buffer of
+the slew repair (``wire25295``), which made it faster. The report still
+lists 30 slew violators, up to 415.7 ps, among them the input of bank 12's
+SRAM clock lead buffer at 389.1 ps, on a clock net that the slew repair does
+not touch.
+
+::
+
+    [INFO RSZ-0034] Found 322 slew violations.
+    [INFO RSZ-0038] Inserted 532 buffers in 322 nets.
+    worst slack max 12.0
+    worst slack min -13.5
+    tns max 0.0
+
+The two timing stages are compared in the following table, on the global
+route estimate at the end of each stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full-21
+     - full-22, first run
+     - full-22
+   * - Setup at SS (ps), TNS (ps)
+     - -129.3, -21,460.8
+     - +11.6, 0.0
+     - +12.0, 0.0
+   * - Hold at FF (ps)
+     - -4.5
+     - +7.4
+     - -13.5, one endpoint
+   * - Hold buffers of the stage
+     - 7,792
+     - 2
+     - 2
+   * - Slew violators in the report
+     - 639
+     - 702
+     - 30
+   * - Cell area (um2)
+     - 64,484
+     - 63,924
+     - 64,027
+
+A slew repair between the fresh route and the setup pass, in the order of
+the slew stage, would leave the hold pass last. That order was not run,
+since it would have cost the timing stage again before the detailed route.
+
+Full-22's detailed route ran on 14 threads from the second run's database.
+Its first pass left 82,402 violations (drt-17: 89,251) and its second
+18,330 (drt-17: 20,697), with a peak of 45.9 GB. The machine was replaced
+during the third pass, and the build folder was lost with it, so full-22
+has no routed database, no extraction and no sign-off verdict.

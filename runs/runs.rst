@@ -318,15 +318,39 @@ y = 95 to 225 um, where full-17's router left most of its markers.
    * - full-21
      - db866f3, clean clone, global route at 12657d3
      - 14
-     - global route; detailed route running when recorded
+     - global route; detailed route stopped at 20% of its first pass
      - -129.3 (global route, after hold repair); -38.9 before it
      - -21,460.8
      - -4.5 (global route)
      - 4
-     - not yet routed
-     - not yet routed
+     - 12,511 at 20% of pass 0
+     - not counted
      - 64,484 (global route)
      - Placement from the data flow, sections 7.4 and 7.5
+   * - grt-22p
+     - 12657d3 scripts on full-21's global route, its hold buffers removed
+     - 14
+     - global route, setup and hold repair on the global route estimate
+     - -25.2 (global route)
+     - -42.1
+     - +9.7 (global route)
+     - full-21's
+     - not routed
+     - not routed
+     - not recorded
+     - Placement from the data flow, section 8.2
+   * - full-22
+     - ea20e12, clean clone, timing stage at c51d155 and 0e092a5
+     - 14
+     - detailed route, lost in its third pass when the machine was replaced
+     - +12.0 (global route)
+     - 0.0
+     - -13.5 (global route, one endpoint)
+     - 18 on the timing stage's new route
+     - 18,330 after pass 1
+     - not counted
+     - 64,027 (global route)
+     - Placement from the data flow, section 8.4
    * - drt-17
      - 2eba71c on full-17's global route
      - 14

@@ -50,13 +50,13 @@ copy of commit a2f7ebe with the 8 added state flops alone gave 139,939 cells.
 The targets of the Merula-EDEC specification are given against the measured
 results below. Every figure names the run that made it. Runs are recorded in
 `runs/`. Run full-14b was made at commit 991852d, run full-16 at commit
-5a3d369 and run full-17 at commit 2eba71c, whose stages up to global route
-are those of 5a3d369.
+5a3d369 run full-17 at commit 2eba71c, whose stages up to global route
+are those of 5a3d369, and run full-22 at commit 0e092a5.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | -119.4 ps in sign-off and in the finish stage's report, 1,419 endpoints (missed); -47.5 ps after repair at global route | full-17 |
-| Hold at FF | slack not negative | -9.9 ps in sign-off, 20 endpoints (missed); +14.3 ps at global route | full-17 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | -119.4 ps in sign-off and in the finish stage's report, 1,419 endpoints (missed); -47.5 ps after repair at global route; +12.0 ps at global route, TNS 0.0 ps, not routed to the end | full-17; full-22 |
+| Hold at FF | slack not negative | -9.9 ps in sign-off, 20 endpoints (missed); +14.3 ps at global route; -13.5 ps at global route, one endpoint | full-17; full-22 |
 | Sustained throughput | at least 1.75 symbols a cycle | 1.862 symbols a cycle on the RTL | signoff bench, commit 96328c7 |
 | Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0, RTL and clock-tree netlist | signoff bench; read-latency on full-14 |
 | Post-route read latency | as on the RTL | 5 cycles on all 14 banks, RTL and routed netlist | read-latency on full-17 |
@@ -90,9 +90,9 @@ gatesim, crossings, exceptions, sdc, grid, power and ir.
 Since full-17 the flow buffers every switching port at its pin and every
 SRAM output in its pin channel, keeps one site of padding beside each cell,
 estimates wires with resistance and capacitance calibrated against
-full-17's extraction, and repairs at global route with 30 ps of setup
-margin and 35 ps of hold margin (15 ps on scan inputs), the hold on the
-placement estimate. The clock tree has leaf clusters of 20 within 30 um,
+full-17's extraction, and repairs at global route in two stages, slew
+first and then setup with 30 ps of margin, hold with 10 ps and slew again,
+all on the global route estimate. The clock tree has leaf clusters of 20 within 30 um,
 and late port-register leaves are fed by taps placed towards them from a
 branch high enough to bring them near the mean arrival. The repair after
 routing reads the routed extraction, estimates its own new nets from
@@ -120,16 +120,17 @@ edge (section 7.1). With the taps placed towards their leaves, the same
 placement left one register outside at SS and none at FF, and the tree
 stage met setup (+0.9 ps, probe cts-21). Hold repair on the global route
 estimate ran for more than 90 minutes at full-20's first pass, and on the
-placement estimate in a few minutes (section 7.3). Run full-21 takes these
-changes from the tree stage on, on full-20's placement. Its tree has every
-port register within the window at SS and FF on the estimate, and its
-global route left 4 gcell edges of overflow and -38.9 ps of setup after
-repair. The hold repair on the placement estimate then put buffers on the
-reset distribution, whose synchroniser is clocked early by design, and
-setup on the global route estimate fell to -129.3 ps (section 7.5). That
-repair needs the reset fan-out set aside, and full-21 cannot sign off on
-setup. Its detailed route was running when this was written. On drt-17 the
-repair after routing took setup from -119.3 to -69.3 ps, hold from -10.0 to
+placement estimate in a few minutes (section 7.3). Run full-21 took these
+changes from the tree stage on, on full-20's placement. Its tree had every
+port register within the window at SS and FF on the estimate, but its hold
+repair on the placement estimate put buffers on the reset distribution and
+setup on the global route estimate fell to -129.3 ps (section 7.5). Run
+full-22 (commit 0e092a5) repaired setup and hold on the global route
+estimate instead and ended global route at +12.0 ps of setup, TNS 0.0 ps,
+and -13.5 ps of hold at one endpoint, with 2 hold buffers where full-21
+had 7,792 (section 8.4). Its detailed route left 18,330 violations after
+two passes (drt-17: 20,697) and was lost with the machine in its third.
+On drt-17 the repair after routing took setup from -119.3 to -69.3 ps, hold from -10.0 to
 +5.0 ps and slew misses from 2,977 to 30, but its 3,933 rerouted nets drove
 the router's first pass to 22,082 markers at 30%, and it was stopped
 (runs/eco.rst, section 4).
@@ -211,7 +212,7 @@ block for the chip top.
 | `make floorplan` | floorplan, power grid and scan replacement, `2_floorplan.odb` |
 | `make place` | global placement, port and SRAM output buffers, repair and detailed placement, `3_place.odb` |
 | `make clock-tree` | clock trees, SRAM clock lead, scan restitching and repair, `4_cts.odb` |
-| `make global-route` | global route and repair, `5_1_grt.odb` |
+| `make global-route` | global route and slew repair, `5_1_1_grt_design.odb`, then setup, hold and slew repair on a new global route, `5_1_grt.odb` |
 | `make route` | detailed route, `5_2_route.odb`, at most `ROUTE_PASSES` passes (30) on `ROUTE_THREADS` threads |
 | `make eco` | repair of the routed layout on its own extraction (`5_2_route.spef`): slew, threshold voltage swaps, sizing and hold, with the changed nets routed again, `5_3_eco.odb`, which `make finish` reads |
 | `make finish` | fill, final database, netlist, DEF and SPEF, `6_final.odb` |
