@@ -298,6 +298,55 @@ set sram_clock_lead   55.0
 set sram_start_level  4
 set lead_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 
+# A feed whose driver is far from the bank hangs a long wire on a branch
+# net. Bank 12's lead buffer input reached 389.1 ps of slew at SS on the
+# global route estimate of run full-22, against 320 ps, and the slew repair
+# leaves clock nets alone. Such a feed drives a relay beside its driver,
+# which alone drives the long wire to the lead buffer.
+set sram_relay_buffer   BUFx12_ASAP7_75t_L
+set sram_relay_distance 40.0
+set relay_buffer_master [[ord::get_db] findMaster $sram_relay_buffer]
+
+proc feed_bank {name bank feed} {
+  global block relay_buffer_master sram_relay_distance
+  set lead_input [[dict get $bank buffer] findITerm A]
+  set relay      [dict get $bank relay]
+  if {[$lead_input getNet] ne "NULL"} {
+    $lead_input disconnect
+  }
+  if {$relay ne "" && [[$relay findITerm A] getNet] ne "NULL"} {
+    [$relay findITerm A] disconnect
+  }
+  set driver   [driver_iterm $feed]
+  set distance 0.0
+  if {$driver ne ""} {
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    lassign [[dict get $bank buffer] getLocation] lead_x lead_y
+    set distance [ord::dbu_to_microns [expr {abs($driver_x - $lead_x) + abs($driver_y - $lead_y)}]]
+  }
+  if {$distance <= $sram_relay_distance} {
+    if {$relay ne ""} {
+      set relay_net [[$relay findITerm Y] getNet]
+      odb::dbInst_destroy $relay
+      odb::dbNet_destroy $relay_net
+      set relay ""
+    }
+    $lead_input connect $feed
+    return $relay
+  }
+  if {$relay eq ""} {
+    set relay     [odb::dbInst_create $block $relay_buffer_master ${name}_clock_relay]
+    $relay setPlacementStatus PLACED
+    set relay_net [odb::dbNet_create $block ${name}_clock_relay_net]
+    $relay_net setSigType CLOCK
+    [$relay findITerm Y] connect $relay_net
+  }
+  $relay setLocation $driver_x $driver_y
+  $lead_input connect [[$relay findITerm Y] getNet]
+  [$relay findITerm A] connect $feed
+  return $relay
+}
+
 set banks [dict create]
 foreach bank [sram_instances] {
   set registers [station_registers $bank]
@@ -313,7 +362,7 @@ foreach bank [sram_instances] {
   $lead_net setSigType CLOCK
   [$buffer findITerm Y] connect $lead_net
   [$bank findITerm clk] connect $lead_net
-  dict set banks $name [dict create registers $registers buffer $buffer \
+  dict set banks $name [dict create registers $registers buffer $buffer relay "" \
     branch [clock_branch [lindex $registers 0]] level $sram_start_level lead 0.0 done 0]
 }
 
@@ -324,11 +373,7 @@ for {set round 0} {$round < 12} {incr round} {
   dict for {name bank} $banks {
     if {[dict get $bank done]} continue
     set level  [expr {min([dict get $bank level], [llength [dict get $bank branch]] - 1)}]
-    set input  [[dict get $bank buffer] findITerm A]
-    if {[$input getNet] ne "NULL"} {
-      $input disconnect
-    }
-    $input connect [lindex [dict get $bank branch] $level]
+    dict set banks $name relay [feed_bank $name $bank [lindex [dict get $bank branch] $level]]
     dict set banks $name level $level
     incr pending
   }
@@ -348,12 +393,13 @@ for {set round 0} {$round < 12} {incr round} {
 }
 
 set lead_report [open $build_dir/4_sram_clock_lead.rpt w]
-puts $lead_report [format "%-40s %6s %9s %9s" bank level lead_fast lead_slow]
+puts $lead_report [format "%-40s %6s %6s %9s %9s" bank level relay lead_fast lead_slow]
 dict for {name bank} $banks {
   set registers [dict get $bank registers]
+  set relay     [expr {[dict get $bank relay] eq "" ? "no" : "yes"}]
   set lead_slow [expr {[mean_register_arrival $registers slow] - [rise_arrival "$name/clk" slow]}]
-  puts $lead_report [format "%-40s %6d %9.1f %9.1f" $name [dict get $bank level] [dict get $bank lead] $lead_slow]
-  puts [format "clock lead: %s level %d lead %.1f ps fast, %.1f ps slow" $name [dict get $bank level] [dict get $bank lead] $lead_slow]
+  puts $lead_report [format "%-40s %6d %6s %9.1f %9.1f" $name [dict get $bank level] $relay [dict get $bank lead] $lead_slow]
+  puts [format "clock lead: %s level %d relay %s lead %.1f ps fast, %.1f ps slow" $name [dict get $bank level] $relay [dict get $bank lead] $lead_slow]
 }
 close $lead_report
 

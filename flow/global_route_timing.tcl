@@ -28,6 +28,16 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # ----------------------------------------------------------------------------
+# Slew repair on the new route
+# ----------------------------------------------------------------------------
+# The slew repair of the stage before was complete on its own route, yet
+# this stage's new route showed 702 slew misses at SS on full-22's first
+# run (639 on full-21), up to 497.9 ps against 320 ps. They are repaired
+# first, so that the hold pass comes last. Repaired after hold on full-22's
+# second run, the slew buffers made one hold path 13.5 ps short.
+repair_design
+
+# ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
 # The calibrated layer values leave a spread of about 30 ps of setup around
@@ -54,14 +64,8 @@ set hold_margin 10
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # ----------------------------------------------------------------------------
-# Slew repair after timing repair
+# Legalization and routes of the new nets
 # ----------------------------------------------------------------------------
-# The slew repair of the stage before was complete on its own route, yet
-# this stage ended with 702 slew misses at SS on full-22's first run (639
-# on full-21), up to 497.9 ps against 320 ps. They are repaired here on
-# the same estimate rather than after routing, where each new buffer costs
-# a route of its nets.
-repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
