@@ -290,24 +290,65 @@ puts "clock tree: $stray_count registers moved from branch nets to leaf buffers"
 # SRAM clock lead
 # ----------------------------------------------------------------------------
 # Each bank's clock pin is driven by its own buffer beside the pin, fed from
-# the station's branch of the tree at the lowest level that still leaves a
-# lead of sram_clock_lead at the fast corner. The lead gives the SRAM inputs
-# their 50 ps hold without delay cells (design review finding R14).
-set sram_clock_buffer BUFx4_ASAP7_75t_L
-set sram_clock_lead   55.0
-set sram_start_level  4
-set lead_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-
-# A feed whose driver is far from the bank hangs a long wire on a branch
-# net. Bank 12's lead buffer input reached 389.1 ps of slew at SS on the
-# global route estimate of run full-22, against 320 ps, and the slew repair
-# leaves clock nets alone. Such a feed drives a relay beside its driver,
-# which alone drives the long wire to the lead buffer.
+# a free net of the register tree early enough to leave a lead of
+# sram_clock_lead at the fast corner over the bank's station registers. The
+# lead gives the SRAM inputs their 50 ps hold without delay cells (design
+# review finding R14).
+#
+# The feed is the nearest net that is early enough, from any branch. Climbing
+# the station's own branch took bank 12's feed to a driver 161 um away,
+# whose wire reached 389.1 ps of slew at SS on the global route estimate of
+# run full-22, against 320 ps, and the slew repair leaves clock nets alone.
+# A relay beside that driver did not help, since on these wires its delay
+# ate the lead at every level and bank 12 climbed to the clock port (run
+# full-23, first tree). Near the banks only late nets run, so even the
+# nearest early feed is up to 178 um away (probe lead-23). A feed further
+# than sram_relay_distance therefore drives a relay half way to the bank,
+# which halves each wire, and the relay's delay is met by an earlier feed.
+set sram_clock_buffer   BUFx4_ASAP7_75t_L
 set sram_relay_buffer   BUFx12_ASAP7_75t_L
-set sram_relay_distance 40.0
+set sram_clock_lead     55.0
+set sram_path_guess     25.0
+set sram_relay_distance 60.0
+set lead_buffer_master  [[ord::get_db] findMaster $sram_clock_buffer]
 set relay_buffer_master [[ord::get_db] findMaster $sram_relay_buffer]
 
-proc feed_bank {name bank feed} {
+estimate_parasitics -placement
+set feeds {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match *core_clk_regs [$net getName]]} continue
+  set driver [driver_iterm $net]
+  if {$driver eq ""} continue
+  set driver_inst [$driver getInst]
+  lassign [$driver_inst getLocation] x y
+  set arrival [rise_arrival "[$driver_inst getName]/[[$driver getMTerm] getName]" fast]
+  lappend feeds [list $net $x $y $arrival]
+}
+puts "clock lead: [llength $feeds] free register tree nets as feeds"
+
+# Nearest feed that arrives by the target, or else the earliest. A feed
+# earlier than needed counts 1 um for each picosecond, so that the lead
+# does not grow far past its aim at the cost of the SRAM input setup.
+proc pick_feed {feeds x y target} {
+  set best     ""
+  set earliest ""
+  foreach feed $feeds {
+    lassign $feed net feed_x feed_y arrival
+    if {$earliest eq "" || $arrival < [lindex $earliest 3]} {
+      set earliest $feed
+    }
+    if {$arrival > $target} continue
+    set cost [expr {[ord::dbu_to_microns [expr {abs($feed_x - $x) + abs($feed_y - $y)}]] + $target - $arrival}]
+    if {$best eq "" || $cost < $best_cost} {
+      set best      $feed
+      set best_cost $cost
+    }
+  }
+  return [expr {$best eq "" ? $earliest : $best}]
+}
+
+# Feed a bank's lead buffer straight or through a relay half way
+proc feed_bank {name bank net feed_x feed_y} {
   global block relay_buffer_master sram_relay_distance
   set lead_input [[dict get $bank buffer] findITerm A]
   set relay      [dict get $bank relay]
@@ -317,13 +358,8 @@ proc feed_bank {name bank feed} {
   if {$relay ne "" && [[$relay findITerm A] getNet] ne "NULL"} {
     [$relay findITerm A] disconnect
   }
-  set driver   [driver_iterm $feed]
-  set distance 0.0
-  if {$driver ne ""} {
-    lassign [[$driver getInst] getLocation] driver_x driver_y
-    lassign [[dict get $bank buffer] getLocation] lead_x lead_y
-    set distance [ord::dbu_to_microns [expr {abs($driver_x - $lead_x) + abs($driver_y - $lead_y)}]]
-  }
+  lassign [[dict get $bank buffer] getLocation] x y
+  set distance [ord::dbu_to_microns [expr {abs($feed_x - $x) + abs($feed_y - $y)}]]
   if {$distance <= $sram_relay_distance} {
     if {$relay ne ""} {
       set relay_net [[$relay findITerm Y] getNet]
@@ -331,8 +367,8 @@ proc feed_bank {name bank feed} {
       odb::dbNet_destroy $relay_net
       set relay ""
     }
-    $lead_input connect $feed
-    return $relay
+    $lead_input connect $net
+    return [list $relay $distance]
   }
   if {$relay eq ""} {
     set relay     [odb::dbInst_create $block $relay_buffer_master ${name}_clock_relay]
@@ -341,10 +377,10 @@ proc feed_bank {name bank feed} {
     $relay_net setSigType CLOCK
     [$relay findITerm Y] connect $relay_net
   }
-  $relay setLocation $driver_x $driver_y
+  $relay setLocation [expr {($feed_x + $x) / 2}] [expr {($feed_y + $y) / 2}]
   $lead_input connect [[$relay findITerm Y] getNet]
-  [$relay findITerm A] connect $feed
-  return $relay
+  [$relay findITerm A] connect $net
+  return [list $relay $distance]
 }
 
 set banks [dict create]
@@ -362,19 +398,24 @@ foreach bank [sram_instances] {
   $lead_net setSigType CLOCK
   [$buffer findITerm Y] connect $lead_net
   [$bank findITerm clk] connect $lead_net
-  dict set banks $name [dict create registers $registers buffer $buffer relay "" \
-    branch [clock_branch [lindex $registers 0]] level $sram_start_level lead 0.0 done 0]
+  dict set banks $name [dict create registers $registers buffer $buffer \
+    station [mean_register_arrival $registers fast] margin $sram_path_guess \
+    feed "" relay "" distance 0.0 lead 0.0 done 0]
 }
 
-# All banks climb together, one level a round, so that each round needs one
-# parasitic estimate.
+# All banks choose together, one parasitic estimate a round. A bank short
+# of its lead asks for an earlier feed by the amount it missed.
 for {set round 0} {$round < 12} {incr round} {
   set pending 0
   dict for {name bank} $banks {
     if {[dict get $bank done]} continue
-    set level  [expr {min([dict get $bank level], [llength [dict get $bank branch]] - 1)}]
-    dict set banks $name relay [feed_bank $name $bank [lindex [dict get $bank branch] $level]]
-    dict set banks $name level $level
+    lassign [[dict get $bank buffer] getLocation] x y
+    set target [expr {[dict get $bank station] - $sram_clock_lead - [dict get $bank margin]}]
+    lassign [pick_feed $feeds $x $y $target] net feed_x feed_y
+    lassign [feed_bank $name $bank $net $feed_x $feed_y] relay distance
+    dict set banks $name feed     $net
+    dict set banks $name relay    $relay
+    dict set banks $name distance $distance
     incr pending
   }
   if {$pending == 0} break
@@ -383,23 +424,28 @@ for {set round 0} {$round < 12} {incr round} {
     if {[dict get $bank done]} continue
     set station [mean_register_arrival [dict get $bank registers] fast]
     set lead    [expr {$station - [rise_arrival "$name/clk" fast]}]
-    dict set banks $name lead $lead
-    if {$lead >= $sram_clock_lead || [dict get $bank level] >= [llength [dict get $bank branch]] - 1} {
+    dict set banks $name station $station
+    dict set banks $name lead    $lead
+    puts [format "clock lead: round %d %s from %s lead %.1f ps fast" \
+      $round $name [[dict get $bank feed] getName] $lead]
+    if {$lead >= $sram_clock_lead} {
       dict set banks $name done 1
     } else {
-      dict set banks $name level [expr {[dict get $bank level] + 1}]
+      dict set banks $name margin [expr {[dict get $bank margin] + $sram_clock_lead - $lead + 2.0}]
     }
   }
 }
 
 set lead_report [open $build_dir/4_sram_clock_lead.rpt w]
-puts $lead_report [format "%-40s %6s %6s %9s %9s" bank level relay lead_fast lead_slow]
+puts $lead_report [format "%-40s %-36s %8s %6s %9s %9s" bank feed distance relay lead_fast lead_slow]
 dict for {name bank} $banks {
   set registers [dict get $bank registers]
+  set feed      [[dict get $bank feed] getName]
   set relay     [expr {[dict get $bank relay] eq "" ? "no" : "yes"}]
   set lead_slow [expr {[mean_register_arrival $registers slow] - [rise_arrival "$name/clk" slow]}]
-  puts $lead_report [format "%-40s %6d %6s %9.1f %9.1f" $name [dict get $bank level] $relay [dict get $bank lead] $lead_slow]
-  puts [format "clock lead: %s level %d relay %s lead %.1f ps fast, %.1f ps slow" $name [dict get $bank level] $relay [dict get $bank lead] $lead_slow]
+  puts $lead_report [format "%-40s %-36s %8.1f %6s %9.1f %9.1f" $name $feed [dict get $bank distance] $relay [dict get $bank lead] $lead_slow]
+  puts [format "clock lead: %s from %s at %.1f um, relay %s, lead %.1f ps fast, %.1f ps slow" \
+    $name $feed [dict get $bank distance] $relay [dict get $bank lead] $lead_slow]
 }
 close $lead_report
 
