@@ -1117,3 +1117,215 @@ Its first pass left 82,402 violations (drt-17: 89,251) and its second
 18,330 (drt-17: 20,697), with a peak of 45.9 GB. The machine was replaced
 during the third pass, and the build folder was lost with it, so full-22
 has no routed database, no extraction and no sign-off verdict.
+
+
+9 SRAM clock feeds and run full-23
+==================================
+
+9.1 Cause
+---------
+
+Each bank's clock pin is driven by a BUFx4 lead buffer beside the pin. Up
+to commit 0e092a5 that buffer was fed from the branch of the bank's
+station registers, one level higher a round until the lead at FF reached
+55 ps. The branch drivers a few levels up sit far from the banks, so the
+lead buffer's input hung at the end of a long wire of a branch net. On
+full-22's global route estimate the input of bank 12's lead buffer had
+389.1 ps of slew at SS, against 320 ps, and the slew repair leaves clock
+nets alone.
+
+9.2 First tree of full-23
+-------------------------
+
+Commit 046a74a placed a BUFx12 relay beside the feed's driver whenever
+that driver was more than 40 um from the lead buffer. Run full-23 built
+its tree with it, from a new synthesis and placement at commit 046a74a.
+The relay's delay took part of the lead at every level, and bank 12
+climbed to the clock port itself, with 49.1 ps of lead at FF. Its lead
+buffer then hung on the port net, which carried 99.2 fF with 281.6 ps of
+slew and 185.9 ps of delay at SS. Every register clock came that much
+later, the mean register arrival at SS reached 693.9 ps, and the stage's
+repair ended at -44.8 ps of setup.
+
+::
+
+     2   99.2  281.6  185.9  185.9 ^ core_clk (in)
+     2   31.1   47.7   47.6  233.4 ^ wire10747/Y (BUFx16f_ASAP7_75t_SL)
+
+The stage was stopped there and its global route with it.
+
+9.3 Probes lead-23a, lead-23 and lead-23c
+-----------------------------------------
+
+Probe lead-23a fed bank 12 and bank 2 from each level of their station
+branch on the first tree's database, once with the lead buffer beside the
+bank's pin and once beside the feed's driver, on the placement estimate.
+Bank 12 is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Driver distance (um)
+     - Lead at FF, buffer at pin (ps)
+     - Lead at FF, buffer at driver (ps)
+   * - 4
+     - 91
+     - 38.5
+     - -9.8
+   * - 5
+     - 116
+     - 54.6
+     - -13.1
+   * - 6
+     - 161
+     - 66.8
+     - -41.7
+   * - 7
+     - 178
+     - 76.5
+     - -39.7
+
+A BUFx4 beside the driver cannot drive the wire. Its slew at the SRAM pin
+was 208.2 ps at level 4 and 391.8 ps at level 6. Bank 12 thus needs level
+6 and a wire of about 160 um whatever the branch.
+
+Probe lead-23 let each bank take the nearest free net of the register
+tree (808 nets whose names end in ``core_clk_regs``) that arrives early
+enough at FF. Near the banks only late nets run, and the chosen feeds were
+still 5.5 to 177.7 um away. Probe lead-23c added a BUFx12 relay half way
+along every feed longer than 60 um, whose delay the choice meets by an
+earlier feed. All 14 banks met 55 ps at FF, and on the placement estimate
+at SS the slew was at most 62.2 ps at a lead buffer's input, 89.5 ps at a
+relay's input and 63.8 ps at an SRAM clock pin.
+
+9.4 Run full-23
+---------------
+
+Run full-23 is ``make route FLOW_THREADS=6 ROUTE_THREADS=14`` in a clean
+clone. Its synthesis, floorplan and placement ran at commit 046a74a and
+repeated full-20's placement at -24.2 ps of setup. The whole flow to a
+placed database took 22 minutes. Its tree stage was run again at commit
+e511bda, which holds probe lead-23c's feed choice, and took 19 minutes.
+
+The tree stage's leads are given in the following table, from its log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Feed
+     - Distance (um)
+     - Relay
+     - Lead at FF (ps)
+     - Lead at SS (ps)
+   * - 0
+     - clknet_2_0_0
+     - 128.8
+     - yes
+     - 85.7
+     - 129.3
+   * - 1
+     - clknet_2_0_0
+     - 112.8
+     - yes
+     - 81.3
+     - 124.4
+   * - 2
+     - clknet_2_0_0
+     - 177.7
+     - yes
+     - 69.1
+     - 115.2
+   * - 3
+     - clknet_2_0_0
+     - 161.7
+     - yes
+     - 79.7
+     - 120.7
+   * - 4
+     - clknet_3_2_0
+     - 25.1
+     - no
+     - 57.4
+     - 90.3
+   * - 5
+     - clknet_2_1_1
+     - 17.4
+     - no
+     - 81.4
+     - 129.2
+   * - 6
+     - clknet_2_0_1
+     - 105.1
+     - yes
+     - 55.3
+     - 82.2
+   * - 7
+     - clknet_2_2_1
+     - 96.4
+     - yes
+     - 55.5
+     - 89.8
+   * - 8
+     - clknet_2_2_0
+     - 101.2
+     - yes
+     - 80.3
+     - 131.6
+   * - 9
+     - clknet_2_3_1
+     - 108.7
+     - yes
+     - 60.9
+     - 90.3
+   * - 10
+     - clknet_2_2_1
+     - 5.7
+     - no
+     - 82.0
+     - 127.1
+   * - 11
+     - clknet_3_5_0
+     - 23.9
+     - no
+     - 56.0
+     - 82.1
+   * - 12
+     - clknet_2_3_0
+     - 162.9
+     - yes
+     - 61.7
+     - 105.6
+   * - 13
+     - clknet_2_3_0
+     - 113.7
+     - yes
+     - 82.1
+     - 134.5
+
+The mean register arrival at SS was 548.1 ps, and five port taps served
+the 142 port register leaves, the latest +11.1 ps behind the mean. The
+stage ended at +8.6 ps of setup, TNS 0.0 ps, and +11.3 ps of hold, with
+2,971 hold buffers, and three slew misses of at most 0.4 ps over 320 ps.
+
+::
+
+    clock lead: g_bank\[12\].u_bank.u_sram.u_ram from clknet_2_3_0_core_clk_regs at 162.9 um, relay yes, lead 61.7 ps fast, 105.6 ps slow
+    reset clock: level 9, synchroniser 201.1 ps, register mean 548.1 ps at the slow corner
+    port tap: 5 taps for 142 port register leaves
+    worst slack max 8.6
+    worst slack min 11.3
+    tns max 0.0
+
+The project's tree check (``make check-clock-tree`` with
+``CHECK_DATABASE`` set to the tree database, placement estimate) passed
+the SRAM lead on all 14 banks, from 51.2 ps at FF (bank 11) up, and
+failed insertion and skew as in full-17.
+
+::
+
+    PASS tree         1993 buffers, 75 clock gates, 24408 clock pins at 4 to 17 levels
+    FAIL insertion    slow corner, 24394 flops, min 189.0 mean 512.6 max 570.9 ps against at most 400 ps
+    FAIL skew         slow corner, 67781 flop pairs from 105496 path ends, largest 381.4 ps against at most 50 ps
+    PASS sram_lead    g_bank[11].u_bank.u_sram.u_ram fast 51.2 ps against at least 50 ps, slow 74.5 ps
