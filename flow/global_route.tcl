@@ -12,6 +12,19 @@ set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells $dont_use_cells]
 
 # ----------------------------------------------------------------------------
+# Slew repair with margin on the placement estimate
+# ----------------------------------------------------------------------------
+# Each repeater that the repair on the global route estimate inserts routes
+# its nets again over the whole grid, and full-23's stage took 2 hours 46
+# minutes for 2,483 nets. A repair on the placement estimate with
+# a margin of 25% takes about a minute, and the global route after it left
+# 1,012 pins over the slew limit against 6,492 without it (probe grt-23m).
+set placement_slew_margin 25
+estimate_parasitics -placement
+repair_design -slew_margin $placement_slew_margin -cap_margin $placement_slew_margin
+detailed_placement
+
+# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 foreach {layer adjustment} $route_adjustments {
@@ -30,9 +43,8 @@ report_tns -digits 1
 # ----------------------------------------------------------------------------
 # Slew and capacitance repair
 # ----------------------------------------------------------------------------
-# This repair takes about 85 minutes on one thread (run full-21), so its
-# result is a stage of its own and the timing repair after it can be rerun
-# alone.
+# This repair runs on one thread, 85 minutes in run full-21, so its result
+# is a stage of its own and the timing repair after it can be rerun alone.
 repair_design
 global_route -start_incremental
 detailed_placement
