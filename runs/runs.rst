@@ -351,6 +351,42 @@ y = 95 to 225 um, where full-17's router left most of its markers.
      - not counted
      - 64,027 (global route)
      - Placement from the data flow, section 8.4
+   * - full-23
+     - 046a74a, clean clone, tree and global route at e511bda
+     - 14
+     - global route; detailed route running when recorded
+     - +1.7 (global route)
+     - 0.0
+     - +10.0 (global route)
+     - 18 on the timing stage's new route
+     - not yet routed
+     - not yet routed
+     - 63,657 (global route)
+     - Placement from the data flow, sections 9.4 and 9.6
+   * - lead-23a, lead-23, lead-23c
+     - scripts of e511bda on full-23's first tree
+     - 14
+     - clock tree, SRAM clock feeds only
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not routed
+     - not recorded
+     - Placement from the data flow, section 9.3
+   * - grt-23m
+     - 36a1c78's placement repair on full-23's tree
+     - 14
+     - global route, slew repair on the placement estimate at 25, 40 and 55% margin
+     - -181.1, -194.5, -156.2 (global route, before setup repair)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not routed
+     - not routed
+     - not recorded
+     - Placement from the data flow, section 9.5
    * - drt-17
      - 2eba71c on full-17's global route
      - 14

@@ -51,12 +51,13 @@ The targets of the Merula-EDEC specification are given against the measured
 results below. Every figure names the run that made it. Runs are recorded in
 `runs/`. Run full-14b was made at commit 991852d, run full-16 at commit
 5a3d369 run full-17 at commit 2eba71c, whose stages up to global route
-are those of 5a3d369, and run full-22 at commit 0e092a5.
+are those of 5a3d369, run full-22 at commit 0e092a5 and run full-23 at
+commit 046a74a, its tree and global route at e511bda.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | -119.4 ps in sign-off and in the finish stage's report, 1,419 endpoints (missed); -47.5 ps after repair at global route; +12.0 ps at global route, TNS 0.0 ps, not routed to the end | full-17; full-22 |
-| Hold at FF | slack not negative | -9.9 ps in sign-off, 20 endpoints (missed); +14.3 ps at global route; -13.5 ps at global route, one endpoint | full-17; full-22 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | -119.4 ps in sign-off and in the finish stage's report, 1,419 endpoints (missed); -47.5 ps after repair at global route; +1.7 ps at global route, TNS 0.0 ps, not yet routed | full-17; full-23 |
+| Hold at FF | slack not negative | -9.9 ps in sign-off, 20 endpoints (missed); +14.3 ps at global route; +10.0 ps at global route | full-17; full-23 |
 | Sustained throughput | at least 1.75 symbols a cycle | 1.862 symbols a cycle on the RTL | signoff bench, commit 96328c7 |
 | Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0, RTL and clock-tree netlist | signoff bench; read-latency on full-14 |
 | Post-route read latency | as on the RTL | 5 cycles on all 14 banks, RTL and routed netlist | read-latency on full-17 |
@@ -66,7 +67,7 @@ are those of 5a3d369, and run full-22 at commit 0e092a5.
 | Pin sides, M7 reservation | east, west, south; 8 of 24 M7 tracks | pins pass; no signal shape on the 2,007 owned M7 tracks | check-layout on full-17 |
 | Clock insertion delay at SS | at most 400 ps | 184.1 to 571.4 ps routed and extracted (missed); best of three attempts 302.4 to 411.7 ps | check-clock-tree on full-17 and probe cts-3 |
 | Flop-to-flop skew at SS | at most 50 ps | 374.7 ps with the reset synchroniser's intended lead, routed and extracted (missed); best of three attempts 90.6 ps | check-clock-tree on full-17 and probe cts-3 |
-| SRAM clock lead at FF | at least 50 ps | 55.2 to 80.4 ps on all 14 banks, routed and extracted | check-clock-tree on full-17 |
+| SRAM clock lead at FF | at least 50 ps | 55.2 to 80.4 ps on all 14 banks, routed and extracted; 51.2 to 76.9 ps on the tree's placement estimate | check-clock-tree on full-17 and on full-23's tree |
 | Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed); the same global route routed again with no router marker after nine passes, not judged by sign-off | full-17; drt-17 |
 | Static IR drop | 3% per rail | 2.66% on VDD, 2.46% on VSS, at the 48 bump points of each rail | signoff ir on full-17 |
 | Coverage | 90% of lines and branches | 100% of 948 lines and 418 branches | signoff, commit e6bf56d |
@@ -91,7 +92,7 @@ Since full-17 the flow buffers every switching port at its pin and every
 SRAM output in its pin channel, keeps one site of padding beside each cell,
 estimates wires with resistance and capacitance calibrated against
 full-17's extraction, and repairs at global route in two stages, slew
-first and then setup with 30 ps of margin, hold with 10 ps and slew again,
+first and then slew again, setup with 30 ps of margin and hold with 10 ps,
 all on the global route estimate. The clock tree has leaf clusters of 20 within 30 um,
 and late port-register leaves are fed by taps placed towards them from a
 branch high enough to bring them near the mean arrival. The repair after
@@ -130,6 +131,17 @@ estimate instead and ended global route at +12.0 ps of setup, TNS 0.0 ps,
 and -13.5 ps of hold at one endpoint, with 2 hold buffers where full-21
 had 7,792 (section 8.4). Its detailed route left 18,330 violations after
 two passes (drt-17: 20,697) and was lost with the machine in its third.
+Run full-23 rebuilt the block from synthesis. Its tree feeds each SRAM
+clock lead buffer from the nearest early-enough net of the register
+tree, through a relay half way on feeds over 60 um, where climbing the
+station's branch had left bank 12's lead buffer at the end of a 161 um
+wire with 389.1 ps of slew in full-22 (section 9). Its global route
+repaired slew before setup and hold and ended at +1.7 ps of setup, TNS
+0.0 ps, and +10.0 ps of hold on the global route estimate, and its
+detailed route was running when this was written. Its slew repair on the
+global route estimate took 2 hours 46 minutes, so the stage now repairs
+with a margin of 25% on the placement estimate first, which left a sixth
+of the slew misses on the new route in probe grt-23m (section 9.5).
 On drt-17 the repair after routing took setup from -119.3 to -69.3 ps, hold from -10.0 to
 +5.0 ps and slew misses from 2,977 to 30, but its 3,933 rerouted nets drove
 the router's first pass to 22,082 markers at 30%, and it was stopped
@@ -212,7 +224,7 @@ block for the chip top.
 | `make floorplan` | floorplan, power grid and scan replacement, `2_floorplan.odb` |
 | `make place` | global placement, port and SRAM output buffers, repair and detailed placement, `3_place.odb` |
 | `make clock-tree` | clock trees, SRAM clock lead, scan restitching and repair, `4_cts.odb` |
-| `make global-route` | global route and slew repair, `5_1_1_grt_design.odb`, then setup, hold and slew repair on a new global route, `5_1_grt.odb` |
+| `make global-route` | slew repair with margin on the placement estimate, global route and slew repair, `5_1_1_grt_design.odb`, then slew, setup and hold repair on a new global route, `5_1_grt.odb` |
 | `make route` | detailed route, `5_2_route.odb`, at most `ROUTE_PASSES` passes (30) on `ROUTE_THREADS` threads |
 | `make eco` | repair of the routed layout on its own extraction (`5_2_route.spef`): slew, threshold voltage swaps, sizing and hold, with the changed nets routed again, `5_3_eco.odb`, which `make finish` reads |
 | `make finish` | fill, final database, netlist, DEF and SPEF, `6_final.odb` |
