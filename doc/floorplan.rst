@@ -530,32 +530,44 @@ and skew miss their targets, as the Merula-EDEC integration notes, section
 
 The SRAM's 50 ps hold requirement is met by clocking each bank ahead of its
 station's registers. The bank clock pins are taken off the tree before it is
-built. Each is then driven by its own ``BUFx4`` 2 um from the pin, fed from
-the branch of the tree that clocks the bank's station registers. The buffer
-starts four levels above the station's leaf and climbs one level a round
-until the lead at the fast corner is at least 55 ps, which leaves 5 ps of
-margin on the specification's 50 ps. The lead is left out of the skew
+built. Each is then driven by its own ``BUFx4`` 2 um from the pin. The
+buffer is fed from the nearest free net of the register tree whose arrival
+at the fast corner leaves a lead of at least 55 ps, which is 5 ps of margin
+on the specification's 50 ps. A feed more than 60 um from the buffer drives
+a ``BUFx12`` relay placed half way, so that no clock wire runs much further
+than 90 um from one driver. A bank short of its lead after a round asks for
+an earlier feed by the amount it missed. The lead is left out of the skew
 figure, which counts flop-to-flop paths.
 
-The leads of full-17 are given in the following table, from the estimate of
-the clock tree stage and from the routed and extracted layout.
+Up to commit 0e092a5 the buffer climbed the branch of the station's
+registers instead. On full-22 that left bank 12's buffer at the end of a
+161 um wire, with 389.1 ps of slew at its input on the global route
+estimate against 320 ps (runs/routing-closure.rst, section 9).
+
+The leads of full-17, with the climbing feed, and of full-23's tree are
+given in the following table, from the clock tree stage's estimate and from
+the routed and extracted layout.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - Figure
-     - Clock tree stage
-     - Routed (check-clock-tree)
+     - Full-17, clock tree stage
+     - Full-17, routed (check-clock-tree)
+     - Full-23, clock tree stage
    * - Lead at FF, least to most
      - 57.1 to 92.8 ps
      - 55.2 to 80.4 ps
+     - 55.3 to 85.7 ps
    * - Lead at SS, least to most
      - 95.3 to 152.1 ps
      - 88.7 to 135.5 ps
-   * - Level above the station leaf
-     - 4 (banks 1 and 2 at 5)
+     - 82.1 to 134.5 ps
+   * - Feed
+     - 4 levels above the station leaf (banks 1 and 2 at 5)
      -
+     - 5.7 to 177.7 um away, 10 banks through a relay
 
 7.3 Core reset synchronizer clock
 ---------------------------------
