@@ -359,8 +359,8 @@ y = 95 to 225 um, where full-17's router left most of its markers.
      - 0.0
      - +10.0 (global route)
      - 18 on the timing stage's new route
-     - not yet routed
-     - not yet routed
+     - 81,025 after pass 0
+     - not counted
      - 63,657 (global route)
      - Placement from the data flow, sections 9.4 and 9.6
    * - lead-23a, lead-23, lead-23c
