@@ -354,15 +354,15 @@ y = 95 to 225 um, where full-17's router left most of its markers.
    * - full-23
      - 046a74a, clean clone, tree and global route at e511bda
      - 14
-     - global route; detailed route running when recorded
+     - detailed route, 8 passes
      - +1.7 (global route)
      - 0.0
      - +10.0 (global route)
      - 18 on the timing stage's new route
-     - 81,025 after pass 0
-     - not counted
+     - 0
+     - 0
      - 63,657 (global route)
-     - Placement from the data flow, sections 9.4 and 9.6
+     - Placement from the data flow, sections 9.4 to 9.7
    * - lead-23a, lead-23, lead-23c
      - scripts of e511bda on full-23's first tree
      - 14

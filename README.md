@@ -68,7 +68,7 @@ commit 046a74a, its tree and global route at e511bda.
 | Clock insertion delay at SS | at most 400 ps | 184.1 to 571.4 ps routed and extracted (missed); best of three attempts 302.4 to 411.7 ps | check-clock-tree on full-17 and probe cts-3 |
 | Flop-to-flop skew at SS | at most 50 ps | 374.7 ps with the reset synchroniser's intended lead, routed and extracted (missed); best of three attempts 90.6 ps | check-clock-tree on full-17 and probe cts-3 |
 | SRAM clock lead at FF | at least 50 ps | 55.2 to 80.4 ps on all 14 banks, routed and extracted; 51.2 to 76.9 ps on the tree's placement estimate | check-clock-tree on full-17 and on full-23's tree |
-| Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed); the same global route routed again with no router marker after nine passes, not judged by sign-off | full-17; drt-17 |
+| Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed); the same global route routed again with no router marker after nine passes, not judged by sign-off; no router marker after eight passes on the current flow, not yet judged by sign-off | full-17; drt-17; full-23 |
 | Static IR drop | 3% per rail | 2.66% on VDD, 2.46% on VSS, at the 48 bump points of each rail | signoff ir on full-17 |
 | Coverage | 90% of lines and branches | 100% of 948 lines and 418 branches | signoff, commit e6bf56d |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff, commit e6bf56d |
@@ -138,7 +138,8 @@ station's branch had left bank 12's lead buffer at the end of a 161 um
 wire with 389.1 ps of slew in full-22 (section 9). Its global route
 repaired slew before setup and hold and ended at +1.7 ps of setup, TNS
 0.0 ps, and +10.0 ps of hold on the global route estimate, and its
-detailed route was running when this was written. Its slew repair on the
+detailed route ended with no violation after eight passes in 1 hour 27
+minutes (section 9.7). Its repair after routing and sign-off have not run. Its slew repair on the
 global route estimate took 2 hours 46 minutes, so the stage now repairs
 with a margin of 25% on the placement estimate first, which left a sixth
 of the slew misses on the new route in probe grt-23m (section 9.5).
