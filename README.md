@@ -56,8 +56,8 @@ commit 046a74a, its tree and global route at e511bda.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | -119.4 ps in sign-off and in the finish stage's report, 1,419 endpoints (missed); -47.5 ps after repair at global route; +1.7 ps at global route, TNS 0.0 ps, not yet routed | full-17; full-23 |
-| Hold at FF | slack not negative | -9.9 ps in sign-off, 20 endpoints (missed); +14.3 ps at global route; +10.0 ps at global route | full-17; full-23 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | -119.4 ps in sign-off and in the finish stage's report, 1,419 endpoints (missed); -47.5 ps after repair at global route; +1.7 ps at global route, TNS 0.0 ps; +23.9 ps routed and extracted before the repair after routing, not judged by sign-off | full-17; full-23 |
+| Hold at FF | slack not negative | -9.9 ps in sign-off, 20 endpoints (missed); +14.3 ps at global route; +10.0 ps at global route, -6.1 ps routed and extracted before the repair after routing | full-17; full-23 |
 | Sustained throughput | at least 1.75 symbols a cycle | 1.862 symbols a cycle on the RTL | signoff bench, commit 96328c7 |
 | Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0, RTL and clock-tree netlist | signoff bench; read-latency on full-14 |
 | Post-route read latency | as on the RTL | 5 cycles on all 14 banks, RTL and routed netlist | read-latency on full-17 |
@@ -139,7 +139,9 @@ wire with 389.1 ps of slew in full-22 (section 9). Its global route
 repaired slew before setup and hold and ended at +1.7 ps of setup, TNS
 0.0 ps, and +10.0 ps of hold on the global route estimate, and its
 detailed route ended with no violation after eight passes in 1 hour 27
-minutes (section 9.7). Its repair after routing and sign-off have not run. Its slew repair on the
+minutes (section 9.7). On its extraction setup was met at +23.9 ps and
+hold was -6.1 ps before the repair after routing, which added 334 cells
+(section 9.8). Its finish and sign-off have not run. Its slew repair on the
 global route estimate took 2 hours 46 minutes, so the stage now repairs
 with a margin of 25% on the placement estimate first, which left a sixth
 of the slew misses on the new route in probe grt-23m (section 9.5).
