@@ -118,7 +118,7 @@ $(FLOW_BUILD)/5_1_1_grt_design.hash: $(FLOW_BUILD)/4_cts.odb $(FLOW_SCRIPTS)/glo
 $(FLOW_BUILD)/5_1_1_grt_design.odb: $(FLOW_BUILD)/5_1_1_grt_design.hash
 	$(call openroad_stage,5_1_1_grt_design,global_route.tcl)
 
-$(FLOW_BUILD)/5_1_grt.hash: $(FLOW_BUILD)/5_1_1_grt_design.odb $(FLOW_SCRIPTS)/global_route_timing.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
+$(FLOW_BUILD)/5_1_grt.hash: $(FLOW_BUILD)/5_1_1_grt_design.odb $(FLOW_SCRIPTS)/global_route_timing.tcl $(FLOW_SCRIPTS)/route_repair.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
 	$(content_stamp)
 
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.hash

@@ -6,6 +6,7 @@
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/stage_constraints.tcl
 source $flow_dir/reports.tcl
+source $flow_dir/route_repair.tcl
 open_stage $build_dir/5_1_1_grt_design.odb "slow fast"
 set ::clock_tree_built 1
 read_stage_constraints
@@ -34,8 +35,11 @@ report_tns -digits 1
 # this stage's new route showed 702 slew misses at SS on full-22's first
 # run (639 on full-21), up to 497.9 ps against 320 ps. They are repaired
 # first, so that the hold pass comes last. Repaired after hold on full-22's
-# second run, the slew buffers made one hold path 13.5 ps short.
-repair_design
+# second run, the slew buffers made one hold path 13.5 ps short. Full-23's
+# repair here left 55 pins over the limit on the estimate, and 604 on its
+# routed extraction, so this repair aims 20% under the limit.
+set route_slew_margin 20
+repair_slew_over_route $route_slew_margin
 
 # ----------------------------------------------------------------------------
 # Setup repair
