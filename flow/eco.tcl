@@ -80,6 +80,73 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Threshold voltage swaps for slew
+# ----------------------------------------------------------------------------
+# The driver of each slew miss first takes the next faster threshold voltage
+# of its cell, which keeps its place and its wires, so that buffers and new
+# nets are left to the misses that a swap cannot remove. Clock nets are
+# left to the tree.
+proc slew_report_pins {text} {
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      lappend pins $name
+    } elseif {[string trim $line] ni {"" "max slew"}
+              && ![regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
+              && ![regexp {^-+$} $line]} {
+      error "slew report line not understood: $line"
+    }
+  }
+  return $pins
+}
+
+proc slew_miss_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -no_line_splits -digits 1
+  set pins [slew_report_pins [sta::redirect_string_end]]
+  if {[llength $pins] != [sta::max_slew_violation_count]} {
+    error "slew report lists [llength $pins] pins, the count is [sta::max_slew_violation_count]"
+  }
+  return $pins
+}
+
+proc faster_vt {master} {
+  foreach {slower faster} {R L L SL} {
+    if {[regsub "_ASAP7_75t_${slower}\$" $master "_ASAP7_75t_$faster" swapped]} {
+      return $swapped
+    }
+  }
+  return ""
+}
+
+proc swap_slew_drivers {} {
+  set swapped {}
+  foreach name [slew_miss_pins] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -of_objects $pin]
+    set clock 0
+    foreach load [get_pins -of_objects $net -filter "direction==input"] {
+      if {[get_property $load is_clock]} {
+        set clock 1
+      }
+    }
+    if {$clock} continue
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      set inst_name [get_full_name $inst]
+      if {$inst_name in $swapped} continue
+      set faster [faster_vt [get_property $inst ref_name]]
+      if {$faster ne "" && [get_lib_cells -quiet */$faster] ne ""} {
+        replace_cell $inst_name $faster
+        lappend swapped $inst_name
+      }
+    }
+  }
+  return [llength $swapped]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # The repair crashes (signal 11) on a routed database unless the global
@@ -94,6 +161,9 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental -congestion_iterations 5 -allow_congestion
+foreach round {1 2} {
+  puts "eco: slew swap round $round, [swap_slew_drivers] drivers to a faster threshold voltage, slew [sta::max_slew_violation_count]"
+}
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 puts "eco: after slew repair, slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
 repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -max_iterations 2000
