@@ -112,7 +112,7 @@ $(FLOW_BUILD)/4_cts.hash: $(FLOW_BUILD)/3_place.odb $(FLOW_SCRIPTS)/clock_tree.t
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash
 	$(call openroad_stage,4_cts,clock_tree.tcl)
 
-$(FLOW_BUILD)/5_1_1_grt_design.hash: $(FLOW_BUILD)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
+$(FLOW_BUILD)/5_1_1_grt_design.hash: $(FLOW_BUILD)/4_cts.odb $(FLOW_SCRIPTS)/global_route.tcl $(FLOW_SCRIPTS)/route_repair.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
 	$(content_stamp)
 
 $(FLOW_BUILD)/5_1_1_grt_design.odb: $(FLOW_BUILD)/5_1_1_grt_design.hash

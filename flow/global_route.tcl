@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/stage_constraints.tcl
+source $flow_dir/route_repair.tcl
 open_stage $build_dir/4_cts.odb "slow fast"
 set ::clock_tree_built 1
 read_stage_constraints
@@ -14,11 +15,9 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # ----------------------------------------------------------------------------
 # Slew repair with margin on the placement estimate
 # ----------------------------------------------------------------------------
-# Each repeater that the repair on the global route estimate inserts routes
-# its nets again over the whole grid, and full-23's stage took 2 hours 46
-# minutes for 2,483 nets. A repair on the placement estimate with
-# a margin of 25% takes about a minute, and the global route after it left
-# 1,012 pins over the slew limit against 6,492 without it (probe grt-23m).
+# A repair on the placement estimate with a margin of 25% takes about a
+# minute, and the global route after it left 1,012 pins over the slew limit
+# against 6,492 without it (probe grt-23m).
 set placement_slew_margin 25
 estimate_parasitics -placement
 repair_design -slew_margin $placement_slew_margin -cap_margin $placement_slew_margin
@@ -43,11 +42,14 @@ report_tns -digits 1
 # ----------------------------------------------------------------------------
 # Slew and capacitance repair
 # ----------------------------------------------------------------------------
-# This repair runs on one thread, 85 minutes in run full-21, so its result
-# is a stage of its own and the timing repair after it can be rerun alone.
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $build_dir/5_1_congestion_design.rpt
+# Two rounds 20% under the limit took probe grt-24f from 1,001 pins over the
+# limit on full-24's route to 28 and then to 11, in about three minutes a
+# round. Full-24's own repair of 557 misses on the global route estimate
+# took about 28 minutes.
+set route_slew_margin 20
+repair_slew_over_route $route_slew_margin
+repair_slew_over_route $route_slew_margin
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 check_placement -verbose
 save_stage 5_1_1_grt_design
