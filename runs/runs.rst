@@ -387,6 +387,30 @@ y = 95 to 225 um, where full-17's router left most of its markers.
      - not routed
      - not recorded
      - Placement from the data flow, section 9.5
+   * - full-24
+     - 43cfec8, clean clone, timing stage at ed51896
+     - 14
+     - global route, detailed route running
+     - +9.5 (global route)
+     - 0.0
+     - +10.0 (global route)
+     - 8 on the timing stage's new route
+     - running
+     - running
+     - 63,883 (global route)
+     - Placement from the data flow, section 10.3
+   * - grt-24f
+     - repair over the route of ed51896 on full-24's tree
+     - 14
+     - global route, three rounds of slew repair at 20%
+     - -175.6 (global route, before setup repair)
+     - not recorded
+     - -21.3 (global route)
+     - not recorded
+     - not routed
+     - not routed
+     - 63,728 (global route)
+     - Placement from the data flow, section 10.2
    * - drt-17
      - 2eba71c on full-17's global route
      - 14
