@@ -52,12 +52,13 @@ results below. Every figure names the run that made it. Runs are recorded in
 `runs/`. Run full-14b was made at commit 991852d, run full-16 at commit
 5a3d369 run full-17 at commit 2eba71c, whose stages up to global route
 are those of 5a3d369, run full-22 at commit 0e092a5 and run full-23 at
-commit 046a74a, its tree and global route at e511bda.
+commit 046a74a, its tree and global route at e511bda, and run full-24 at
+commit 43cfec8, its global route timing stage at ed51896.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | -119.4 ps in sign-off and in the finish stage's report, 1,419 endpoints (missed); -47.5 ps after repair at global route; +1.7 ps at global route, TNS 0.0 ps; +23.9 ps routed and extracted before the repair after routing, not judged by sign-off | full-17; full-23 |
-| Hold at FF | slack not negative | -9.9 ps in sign-off, 20 endpoints (missed); +14.3 ps at global route; +10.0 ps at global route, -6.1 ps routed and extracted before the repair after routing | full-17; full-23 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | -119.4 ps in sign-off and in the finish stage's report, 1,419 endpoints (missed); -47.5 ps after repair at global route; +1.7 ps at global route, TNS 0.0 ps; +23.9 ps routed and extracted before the repair after routing, not judged by sign-off; +9.5 ps at global route, TNS 0.0 ps | full-17; full-23; full-24 |
+| Hold at FF | slack not negative | -9.9 ps in sign-off, 20 endpoints (missed); +14.3 ps at global route; +10.0 ps at global route, -6.1 ps routed and extracted before the repair after routing; +10.0 ps at global route | full-17; full-23; full-24 |
 | Sustained throughput | at least 1.75 symbols a cycle | 1.862 symbols a cycle on the RTL | signoff bench, commit 96328c7 |
 | Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0, RTL and clock-tree netlist | signoff bench; read-latency on full-14 |
 | Post-route read latency | as on the RTL | 5 cycles on all 14 banks, RTL and routed netlist | read-latency on full-17 |
@@ -141,10 +142,18 @@ repaired slew before setup and hold and ended at +1.7 ps of setup, TNS
 detailed route ended with no violation after eight passes in 1 hour 27
 minutes (section 9.7). On its extraction setup was met at +23.9 ps and
 hold was -6.1 ps before the repair after routing, which added 334 cells
-(section 9.8). Its finish and sign-off have not run. Its slew repair on the
-global route estimate took 2 hours 46 minutes, so the stage now repairs
-with a margin of 25% on the placement estimate first, which left a sixth
-of the slew misses on the new route in probe grt-23m (section 9.5).
+(section 9.8). Its finish and sign-off have not run, and its build folder
+was lost with the machine. Its slew repair on the global route estimate
+took 2 hours 46 minutes, since each repeater updates the route over the
+whole grid. Both global route stages now repair slew 20% under the limit
+over the route's own parasitics, read back as SPEF, which takes minutes
+a round (probe grt-24f, section 10.2), after a repair with 25% margin on
+the placement estimate (section 9.5). Run full-24 rebuilt the block from
+a clean clone and ended global route at +9.5 ps of setup, TNS 0.0 ps, and
++10.0 ps of hold, with 9 pins over the slew limit on the estimate against
+full-23's 55 (section 10.3). The repair after routing now swaps the driver
+of each slew miss to a faster threshold voltage before it inserts a
+buffer.
 On drt-17 the repair after routing took setup from -119.3 to -69.3 ps, hold from -10.0 to
 +5.0 ps and slew misses from 2,977 to 30, but its 3,933 rerouted nets drove
 the router's first pass to 22,082 markers at 30%, and it was stopped
