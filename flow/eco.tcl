@@ -20,10 +20,14 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # placement estimate is made first, so that the repair estimates the nets
 # that it builds from their placement, while the extracted parasitics read
 # over it stand for every net that the router made.
-estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/5_2_route.spef
+proc read_routed_parasitics {} {
+  global build_dir
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/5_2_route.spef
+  }
 }
+read_routed_parasitics
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -157,13 +161,16 @@ proc swap_slew_drivers {} {
 set slew_margin  5
 set setup_margin 5
 set hold_margin  5
+# The swaps leave the estimator's state inconsistent for repair_design
+# (EST-0104 in full-24), so the routed parasitics are read again after them.
+foreach round {1 2} {
+  puts "eco: slew swap round $round, [swap_slew_drivers] drivers to a faster threshold voltage, slew [sta::max_slew_violation_count]"
+}
+read_routed_parasitics
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental -congestion_iterations 5 -allow_congestion
-foreach round {1 2} {
-  puts "eco: slew swap round $round, [swap_slew_drivers] drivers to a faster threshold voltage, slew [sta::max_slew_violation_count]"
-}
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 puts "eco: after slew repair, slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
 repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -max_iterations 2000
