@@ -390,15 +390,15 @@ y = 95 to 225 um, where full-17's router left most of its markers.
    * - full-24
      - 43cfec8, clean clone, timing stage at ed51896
      - 14
-     - global route, detailed route running
-     - +9.5 (global route)
+     - detailed route, 8 passes; repair after routing, its incremental route running
+     - +9.5 (global route), +34.1 (routed, extracted)
      - 0.0
-     - +10.0 (global route)
+     - +10.0 (global route), -4.7 (routed, extracted)
      - 8 on the timing stage's new route
-     - running
-     - running
+     - 0
+     - 0
      - 63,883 (global route)
-     - Placement from the data flow, section 10.3
+     - Placement from the data flow, sections 10.3 to 10.5
    * - grt-24f
      - repair over the route of ed51896 on full-24's tree
      - 14

@@ -57,8 +57,8 @@ commit 43cfec8, its global route timing stage at ed51896.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | -119.4 ps in sign-off and in the finish stage's report, 1,419 endpoints (missed); -47.5 ps after repair at global route; +1.7 ps at global route, TNS 0.0 ps; +23.9 ps routed and extracted before the repair after routing, not judged by sign-off; +9.5 ps at global route, TNS 0.0 ps | full-17; full-23; full-24 |
-| Hold at FF | slack not negative | -9.9 ps in sign-off, 20 endpoints (missed); +14.3 ps at global route; +10.0 ps at global route, -6.1 ps routed and extracted before the repair after routing; +10.0 ps at global route | full-17; full-23; full-24 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | -119.4 ps in sign-off and in the finish stage's report, 1,419 endpoints (missed); -47.5 ps after repair at global route; +1.7 ps at global route, TNS 0.0 ps; +23.9 ps routed and extracted before the repair after routing, not judged by sign-off; +9.5 ps at global route, TNS 0.0 ps; +34.1 ps routed and extracted before the repair after routing, not judged by sign-off | full-17; full-23; full-24 |
+| Hold at FF | slack not negative | -9.9 ps in sign-off, 20 endpoints (missed); +14.3 ps at global route; +10.0 ps at global route, -6.1 ps routed and extracted before the repair after routing; +10.0 ps at global route, -4.7 ps routed and extracted before the repair after routing | full-17; full-23; full-24 |
 | Sustained throughput | at least 1.75 symbols a cycle | 1.862 symbols a cycle on the RTL | signoff bench, commit 96328c7 |
 | Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0, RTL and clock-tree netlist | signoff bench; read-latency on full-14 |
 | Post-route read latency | as on the RTL | 5 cycles on all 14 banks, RTL and routed netlist | read-latency on full-17 |
@@ -69,7 +69,7 @@ commit 43cfec8, its global route timing stage at ed51896.
 | Clock insertion delay at SS | at most 400 ps | 184.1 to 571.4 ps routed and extracted (missed); best of three attempts 302.4 to 411.7 ps | check-clock-tree on full-17 and probe cts-3 |
 | Flop-to-flop skew at SS | at most 50 ps | 374.7 ps with the reset synchroniser's intended lead, routed and extracted (missed); best of three attempts 90.6 ps | check-clock-tree on full-17 and probe cts-3 |
 | SRAM clock lead at FF | at least 50 ps | 55.2 to 80.4 ps on all 14 banks, routed and extracted; 51.2 to 76.9 ps on the tree's placement estimate | check-clock-tree on full-17 and on full-23's tree |
-| Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed); the same global route routed again with no router marker after nine passes, not judged by sign-off; no router marker after eight passes on the current flow, not yet judged by sign-off | full-17; drt-17; full-23 |
+| Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed); the same global route routed again with no router marker after nine passes, not judged by sign-off; no router marker after eight passes on the current flow, not yet judged by sign-off, in full-23 and again in full-24 | full-17; drt-17; full-23; full-24 |
 | Static IR drop | 3% per rail | 2.66% on VDD, 2.46% on VSS, at the 48 bump points of each rail | signoff ir on full-17 |
 | Coverage | 90% of lines and branches | 100% of 948 lines and 418 branches | signoff, commit e6bf56d |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff, commit e6bf56d |
@@ -151,9 +151,14 @@ a round (probe grt-24f, section 10.2), after a repair with 25% margin on
 the placement estimate (section 9.5). Run full-24 rebuilt the block from
 a clean clone and ended global route at +9.5 ps of setup, TNS 0.0 ps, and
 +10.0 ps of hold, with 9 pins over the slew limit on the estimate against
-full-23's 55 (section 10.3). The repair after routing now swaps the driver
-of each slew miss to a faster threshold voltage before it inserts a
-buffer.
+full-23's 55 (section 10.3). Its detailed route ended with no violation
+after eight passes in 2 hours 11 minutes (section 10.4). On its extraction
+setup was met at +34.1 ps, hold was -4.7 ps and 111 pins were over the
+slew limit, against full-23's 604. The repair after routing now swaps the
+driver of each slew miss to a faster threshold voltage before it inserts
+a buffer. On full-24 it added 9 cells and left 87 slew pins over the
+limit, and 18 nets lost their wires (section 10.5). Its finish and
+sign-off have not run.
 On drt-17 the repair after routing took setup from -119.3 to -69.3 ps, hold from -10.0 to
 +5.0 ps and slew misses from 2,977 to 30, but its 3,933 rerouted nets drove
 the router's first pass to 22,082 markers at 30%, and it was stopped
