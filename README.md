@@ -157,8 +157,11 @@ setup was met at +34.1 ps, hold was -4.7 ps and 111 pins were over the
 slew limit, against full-23's 604. The repair after routing now swaps the
 driver of each slew miss to a faster threshold voltage before it inserts
 a buffer. On full-24 it added 9 cells and left 87 slew pins over the
-limit, and 18 nets lost their wires (section 10.5). Its finish and
-sign-off have not run.
+limit, and 18 nets lost their wires (section 10.5). The incremental
+detailed route of those nets went from 1,236 violations to 749 in two
+passes and stopped in its third with DRT-1231, a pin 84 um from any new
+cell left with no access point, so the repair saved no database
+(section 10.6).
 On drt-17 the repair after routing took setup from -119.3 to -69.3 ps, hold from -10.0 to
 +5.0 ps and slew misses from 2,977 to 30, but its 3,933 rerouted nets drove
 the router's first pass to 22,082 markers at 30%, and it was stopped
