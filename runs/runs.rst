@@ -411,6 +411,30 @@ y = 95 to 225 um, where full-17's router left most of its markers.
      - not routed
      - 63,728 (global route)
      - Placement from the data flow, section 10.2
+   * - eco-24d
+     - 0dcb135's repair after routing on full-24's routed database
+     - 14
+     - repair after routing up to legalization, cells listed
+     - +34.1 (routed, extracted)
+     - 0.0
+     - -4.7 (routed, extracted)
+     - not routed
+     - not routed
+     - not routed
+     - not recorded
+     - Placement from the data flow, section 10.6
+   * - full-24r
+     - full-24's routed database, finish and GDS at d142774
+     - 14
+     - GDS, partial sign-off run
+     - +34.1 (finish)
+     - 0.0
+     - -4.7 (sign-off, func at FF)
+     - full-24's
+     - 0
+     - 0
+     - not recorded
+     - Placement from the data flow, section 10.7
    * - drt-17
      - 2eba71c on full-17's global route
      - 14
