@@ -424,7 +424,7 @@ y = 95 to 225 um, where full-17's router left most of its markers.
      - not recorded
      - Placement from the data flow, section 10.6
    * - full-24r
-     - full-24's routed database, finish and GDS at d142774
+     - full-24's routed database, finish and GDS with the scripts of 0dcb135
      - 14
      - GDS, partial sign-off run
      - +34.1 (finish)
