@@ -73,7 +73,7 @@ commit 43cfec8, its global route timing stage at ed51896.
 | Static IR drop | 3% per rail | 2.66% on VDD, 2.46% on VSS, at the 48 bump points of each rail | signoff ir on full-17 |
 | Coverage | 90% of lines and branches | 100% of 948 lines and 418 branches | signoff, commit e6bf56d |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff, commit e6bf56d |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the stale record row alone, OPEN without it; routing, drc, lvs, slack, clocks and electrical open, 22 checks pass | full-17, sign-off at commit e2e7260; drc and lvs pass in a partial run on probe full-24r |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the stale record row alone, OPEN without it; routing, drc, lvs, slack, clocks and electrical open, 22 checks pass | full-17, sign-off at commit e2e7260; drc, lvs and clocks pass in a partial run on probe full-24r |
 
 ## Status
 
@@ -163,8 +163,8 @@ passes and stopped in its third with DRT-1231, a pin 84 um from any new
 cell left with no access point, so the repair saved no database
 (section 10.6). Probe full-24r took the routed database without repair
 to GDS and ran the sign-off checks routing, drc, lvs, electrical, clocks,
-slack and antenna on it. Drc and lvs found nothing, so their pending rows
-are removed. Setup in func passed at every corner. Open are one hold
+slack and antenna on it. Drc, lvs and clocks found nothing, so their
+pending rows are removed. Setup in func passed at every corner. Open are one hold
 endpoint at -4.7 ps, 83 slew pins at SS on the scan enable distribution,
 and shift setup and recovery from `core_rst_n`, whose 4,000 ps input delay
 exceeds its 1,250 ps bound in the shift constraints (section 10.7).
@@ -174,7 +174,7 @@ the router's first pass to 22,082 markers at 30%, and it was stopped
 (runs/eco.rst, section 4).
 
 Open, each listed in `signoff/pending`: the sign-off route check, setup,
-hold, clock port skew and slew, and the slew, capacitance and port buffer
+hold, and the slew, capacitance and port buffer
 misses, with full-17's whole-run figures and full-24's where they were
 measured.
 The clock tree misses its insertion delay and skew targets
