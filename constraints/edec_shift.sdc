@@ -72,8 +72,10 @@ set_output_delay {*}$ahb_outside -min 0    $ahb_outputs
 # ----------------------------------------------------------------------------
 # The tester holds both resets inactive through shift, so no release falls
 # inside it and the reset synchronizers have no removal check to meet. The
-# release before shift keeps the one core period bound of functional mode.
-set_max_delay 1250 -ignore_clock_latency -from [get_ports {core_rst_n ahb_rst_n}]
+# resets keep the 4.0 ns budget of the other inputs against the shift
+# period. The one core period bound of functional mode stays in that mode,
+# since with scan_mode high the bypassed reset reaches the D input of every
+# reset flop and no release at the core period happens in shift.
 set_false_path -hold -from [get_ports {core_rst_n ahb_rst_n}]
 
 # ----------------------------------------------------------------------------
