@@ -151,6 +151,62 @@ proc swap_slew_drivers {} {
 }
 
 # ----------------------------------------------------------------------------
+# Threshold voltage swaps for hold
+# ----------------------------------------------------------------------------
+# Each cell on the data path of a hold miss, launching flop first, tries the
+# next slower threshold voltage. A swap stays only if the endpoint gains
+# hold and the worst setup slack keeps its margin, so that a hold miss costs
+# no new cell and no new wire.
+proc slower_vt {master} {
+  foreach {faster slower} {SL L L R} {
+    if {[regsub "_ASAP7_75t_${faster}\$" $master "_ASAP7_75t_$slower" swapped]} {
+      return $swapped
+    }
+  }
+  return ""
+}
+
+proc hold_path_cells {path_end} {
+  set cells {}
+  set points [get_property $path_end points]
+  set pins [lmap point $points {get_full_name [get_property $point pin]}]
+  set start [lsearch -exact $pins [get_full_name [get_property $path_end startpoint]]]
+  foreach point [lrange $points [expr {max($start, 0)}] end] {
+    set pin [get_property $point pin]
+    if {[get_property $pin is_port]} continue
+    set cell [get_full_name [get_cells -of_objects $pin]]
+    if {$cell ni $cells} {
+      lappend cells $cell
+    }
+  }
+  # The capturing flop keeps its cell, since its hold time moves with it.
+  return [lrange $cells 0 end-1]
+}
+
+proc swap_hold_paths {hold_margin setup_margin} {
+  set swapped 0
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path_end endpoint]
+    foreach cell [hold_path_cells $path_end] {
+      set before [get_property [get_cells $cell] ref_name]
+      set slower [slower_vt $before]
+      if {$slower eq "" || [get_lib_cells -quiet */$slower] eq ""} continue
+      set hold_before [get_property $endpoint slack_min]
+      replace_cell $cell $slower
+      if {[get_property $endpoint slack_min] > $hold_before
+          && [worst_slack -max] >= $setup_margin} {
+        incr swapped
+        if {[get_property $endpoint slack_min] >= $hold_margin} break
+      } else {
+        replace_cell $cell $before
+      }
+    }
+  }
+  return $swapped
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 # The repair crashes (signal 11) on a routed database unless the global
@@ -178,6 +234,10 @@ puts "eco: after threshold voltage swaps"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -skip_gate_cloning
+foreach round {1 2} {
+  puts "eco: hold swap round $round, [swap_hold_paths $hold_margin $setup_margin] cells to a slower threshold voltage"
+}
+report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_pin_swap -skip_gate_cloning
 
 # A resized cell may grow into its neighbour's padding, so it is unlocked
