@@ -20,6 +20,14 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # against 6,492 without it (probe grt-23m).
 set placement_slew_margin 25
 estimate_parasitics -placement
+# The global route estimate misses the slew of the scan enable nets, whose
+# dense SE pins the router joins by long chains of M2 and M3. On full-24,
+# enable nets of 80 to 87 loads read at most 150 ps on the estimate and up to
+# 405.1 ps routed, while those of 24 to 31 loads stayed under 160 ps routed
+# (probe se-24). A fanout of 32 splits only the enable nets, since no other
+# net there has more than 31 loads.
+set max_fanout 32
+set_max_fanout $max_fanout [current_design]
 repair_design -slew_margin $placement_slew_margin -cap_margin $placement_slew_margin
 detailed_placement
 
