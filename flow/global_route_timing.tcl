@@ -74,6 +74,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $build_dir/5_1_congestion_timing.rpt
+
+# ----------------------------------------------------------------------------
+# Last slew repair
+# ----------------------------------------------------------------------------
+# Setup and hold repair use up the slew margin. Full-24 ended this stage
+# with 332 pins over 256 ps on the estimate, 9 of them over the limit, and
+# its routed extraction had 111 pins over. The hold that these repeaters
+# cost is left to the threshold voltage swaps after routing.
+repair_slew_over_route $route_slew_margin
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
 check_placement -verbose
 save_stage 5_1_grt
 
