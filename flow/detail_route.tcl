@@ -4,7 +4,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] open.tcl]
-open_stage $build_dir/5_1_grt.odb
+open_stage $build_dir/5_1_2_grt_slew.odb
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -15,7 +15,7 @@ open_stage $build_dir/5_1_grt.odb
 # Each pass writes its own marker report, since a pass takes up to an hour
 # here and a stopped run saves no database.
 if {![grt::have_routes]} {
-  error "5_1_grt.odb holds no global route"
+  error "5_1_2_grt_slew.odb holds no global route"
 }
 route_in_detail $build_dir/5_2_route_drc.rpt
 save_stage 5_2_route

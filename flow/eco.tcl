@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] open.tcl]
 source $flow_dir/stage_constraints.tcl
+source $flow_dir/slew_report.tcl
 open_stage $build_dir/5_2_route.odb "slow fast"
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -90,30 +91,6 @@ foreach inst [$block getInsts] {
 # of its cell, which keeps its place and its wires, so that buffers and new
 # nets are left to the misses that a swap cannot remove. Clock nets are
 # left to the tree.
-proc slew_report_pins {text} {
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
-      lappend pins $name
-    } elseif {[string trim $line] ni {"" "max slew"}
-              && ![regexp {^Pin\s+Limit\s+Slew\s+Slack$} $line]
-              && ![regexp {^-+$} $line]} {
-      error "slew report line not understood: $line"
-    }
-  }
-  return $pins
-}
-
-proc slew_miss_pins {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -no_line_splits -digits 1
-  set pins [slew_report_pins [sta::redirect_string_end]]
-  if {[llength $pins] != [sta::max_slew_violation_count]} {
-    error "slew report lists [llength $pins] pins, the count is [sta::max_slew_violation_count]"
-  }
-  return $pins
-}
-
 proc faster_vt {master} {
   foreach {slower faster} {R L L SL} {
     if {[regsub "_ASAP7_75t_${slower}\$" $master "_ASAP7_75t_$faster" swapped]} {

@@ -124,7 +124,13 @@ $(FLOW_BUILD)/5_1_grt.hash: $(FLOW_BUILD)/5_1_1_grt_design.odb $(FLOW_SCRIPTS)/g
 $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/5_1_grt.hash
 	$(call openroad_stage,5_1_grt,global_route_timing.tcl)
 
-$(FLOW_BUILD)/5_2_route.hash: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_COMMON) flow-force
+$(FLOW_BUILD)/5_1_2_grt_slew.hash: $(FLOW_BUILD)/5_1_grt.odb $(FLOW_SCRIPTS)/route_slew.tcl $(FLOW_SCRIPTS)/slew_report.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
+	$(content_stamp)
+
+$(FLOW_BUILD)/5_1_2_grt_slew.odb: $(FLOW_BUILD)/5_1_2_grt_slew.hash
+	$(call openroad_stage,5_1_2_grt_slew,route_slew.tcl)
+
+$(FLOW_BUILD)/5_2_route.hash: $(FLOW_BUILD)/5_1_2_grt_slew.odb $(FLOW_SCRIPTS)/detail_route.tcl $(FLOW_COMMON) flow-force
 	$(content_stamp)
 
 $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
@@ -133,7 +139,7 @@ $(FLOW_BUILD)/5_2_route.odb: $(FLOW_BUILD)/5_2_route.hash
 $(FLOW_BUILD)/5_2_route.spef: $(FLOW_BUILD)/5_2_route.odb $(FLOW_SCRIPTS)/eco_extract.tcl
 	$(call openroad_stage,5_2_route_extract,eco_extract.tcl)
 
-$(FLOW_BUILD)/5_3_eco.hash: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef $(FLOW_SCRIPTS)/eco.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
+$(FLOW_BUILD)/5_3_eco.hash: $(FLOW_BUILD)/5_2_route.odb $(FLOW_BUILD)/5_2_route.spef $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/slew_report.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
 	$(content_stamp)
 
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_3_eco.hash
