@@ -50,6 +50,9 @@ foreach round {1 2} {
   set nets [slew_miss_nets]
   if {[dict size $nets] == 0} break
   global_route -start_incremental
+  # The legalizer must have seen the rows before insert_buffer places a
+  # repeater, or it crashes (signal 11 in dpl::Opendp::pointOffMacro).
+  detailed_placement
   dict for {net loads} $nets {
     set driver [get_pins -quiet -of_objects [get_nets $net] -filter "direction==output"]
     if {[llength $driver] != 1} {
