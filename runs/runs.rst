@@ -435,6 +435,18 @@ y = 95 to 225 um, where full-17's router left most of its markers.
      - 0
      - not recorded
      - Placement from the data flow, section 10.7
+   * - full-25
+     - full-24's tree, clean clone at 9e5fe17, timing stage at 2840998, later stages at 8d8cb49
+     - 14
+     - global route with the route slew stage; detailed route running
+     - +26.2 (global route)
+     - 0.0
+     - +7.6 (global route)
+     - 9 on the timing stage's new route
+     - not yet routed
+     - not yet routed
+     - 64,219 (global route)
+     - Placement from the data flow, sections 11.1 and 11.2
    * - drt-17
      - 2eba71c on full-17's global route
      - 14
