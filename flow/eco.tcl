@@ -132,8 +132,9 @@ proc swap_slew_drivers {} {
 # ----------------------------------------------------------------------------
 # Each cell on the data path of a hold miss, launching flop first, tries the
 # next slower threshold voltage. A swap stays only if the endpoint gains
-# hold and the worst setup slack keeps its margin, so that a hold miss costs
-# no new cell and no new wire.
+# hold and the worst setup slack stays above its margin, or above its value
+# before the swaps where that is lower, so that a hold miss costs no new
+# cell and no new wire.
 proc slower_vt {master} {
   foreach {faster slower} {SL L L R} {
     if {[regsub "_ASAP7_75t_${faster}\$" $master "_ASAP7_75t_$slower" swapped]} {
@@ -162,6 +163,7 @@ proc hold_path_cells {path_end} {
 
 proc swap_hold_paths {hold_margin setup_margin} {
   set swapped 0
+  set setup_floor [expr {min($setup_margin, [worst_slack -max])}]
   foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
                       -group_path_count 1000 -endpoint_path_count 1] {
     set endpoint [get_property $path_end endpoint]
@@ -172,7 +174,7 @@ proc swap_hold_paths {hold_margin setup_margin} {
       set hold_before [get_property $endpoint slack_min]
       replace_cell $cell $slower
       if {[get_property $endpoint slack_min] > $hold_before
-          && [worst_slack -max] >= $setup_margin} {
+          && [worst_slack -max] >= $setup_floor} {
         incr swapped
         if {[get_property $endpoint slack_min] >= $hold_margin} break
       } else {
@@ -191,9 +193,12 @@ proc swap_hold_paths {hold_margin setup_margin} {
 # timing repair repair_design estimates every net from the global route,
 # which the detailed router has left behind (RSZ-0074). Threshold voltage
 # swaps come before sizing and buffers, since they move no wire.
-set slew_margin  5
-set setup_margin 5
-set hold_margin  5
+# The swaps keep a margin, since they cost no cell and no wire. Sizing and
+# buffers repair only what sign-off would fail, because this stage reads the
+# extraction that sign-off makes (-4.68 ps of hold at FF in both on full-24)
+# and every new cell costs a detailed route over kept wires, which did not
+# converge on full-24 (runs/routing-closure.rst, section 10.6).
+set swap_margin 5
 # The swaps leave the estimator's state inconsistent for repair_design
 # (EST-0104 in full-24), so the routed parasitics are read again after them.
 foreach round {1 2} {
@@ -204,18 +209,18 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental -congestion_iterations 5 -allow_congestion
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+repair_design -slew_margin 0 -cap_margin 0
 puts "eco: after slew repair, slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
-repair_timing -setup -setup_margin $setup_margin -sequence "vt_swap" -max_iterations 2000
+repair_timing -setup -setup_margin $swap_margin -sequence "vt_swap" -max_iterations 2000
 puts "eco: after threshold voltage swaps"
 report_worst_slack -max -digits 1
 report_tns -digits 1
-repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer" -skip_gate_cloning
+repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer" -skip_gate_cloning
 foreach round {1 2} {
-  puts "eco: hold swap round $round, [swap_hold_paths $hold_margin $setup_margin] cells to a slower threshold voltage"
+  puts "eco: hold swap round $round, [swap_hold_paths $swap_margin $swap_margin] cells to a slower threshold voltage"
 }
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+repair_timing -hold -hold_margin 0 -setup_margin 0 -skip_pin_swap -skip_gate_cloning
 
 # A resized cell may grow into its neighbour's padding, so it is unlocked
 # and legalized with the new ones.
