@@ -92,14 +92,18 @@ gatesim, crossings, exceptions, sdc, grid, power and ir.
 Since full-17 the flow buffers every switching port at its pin and every
 SRAM output in its pin channel, keeps one site of padding beside each cell,
 estimates wires with resistance and capacitance calibrated against
-full-17's extraction, and repairs at global route in two stages, slew
-first and then slew again, setup with 30 ps of margin and hold with 10 ps,
-all on the global route estimate. The clock tree has leaf clusters of 20 within 30 um,
+full-17's extraction, and repairs at global route in three stages. The
+first splits nets of more than 32 loads and repairs slew 20% under the
+limit over the route's own parasitics. The second repairs slew again,
+setup with 30 ps of margin and hold with 10 ps, and slew once more. The
+third puts a repeater half way along each net still over the slew limit
+on the route estimate. The clock tree has leaf clusters of 20 within 30 um,
 and late port-register leaves are fed by taps placed towards them from a
 branch high enough to bring them near the mean arrival. The repair after
-routing reads the routed extraction, estimates its own new nets from
-placement, repairs slew, swaps threshold voltages, sizes and repairs hold
-with the old cells locked, and routes only the changed nets again
+routing reads the routed extraction and first swaps threshold voltages,
+faster for slew and setup and slower for hold, which keeps every wire.
+Only what sign-off would fail after that gets sizing or buffers, with the
+old cells locked, and only the changed nets are routed again
 (runs/routing-closure.rst, runs/eco.rst). Unit fences from the data flow
 were tried and routed globally worse than the free placement, and the
 crossbar's own demand fits the band at every cut, so the units stay free
@@ -168,16 +172,30 @@ pending rows are removed. Setup in func passed at every corner. Open are one hol
 endpoint at -4.7 ps, 83 slew pins at SS on the scan enable distribution,
 and shift setup and recovery from `core_rst_n`, whose 4,000 ps input delay
 exceeds its 1,250 ps bound in the shift constraints (section 10.7).
+Its routing check, run alone afterwards, passed but for its stale pending
+row, which is removed too.
+
+The causes of full-24's misses were then found on its database (section
+11.1). The scan enable nets of 80 or more loads read under 150 ps on the
+global route estimate and up to 405.1 ps routed, since the router joins
+dense SE pins by long chains on M2 and M3, so the first global route stage
+now limits fanout to 32, which splits only those nets. The shift
+constraints now give the resets the 4.0 ns budget of the other inputs
+with no 1,250 ps bound, and the project's own timing of full-24 in shift
+then met setup by 4,462.9 ps. A swap of the launching flop to RVT took the
+one hold miss from -4.7 to +4.8 ps. Run full-25 took full-24's tree into
+a clean clone with these changes and ended global route at +26.2 ps of
+setup, TNS 0.0 ps, and +7.6 ps of hold, with no pin over the slew limit on
+the estimate after the new route slew stage (section 11.2).
 On drt-17 the repair after routing took setup from -119.3 to -69.3 ps, hold from -10.0 to
 +5.0 ps and slew misses from 2,977 to 30, but its 3,933 rerouted nets drove
 the router's first pass to 22,082 markers at 30%, and it was stopped
 (runs/eco.rst, section 4).
 
-Open, each listed in `signoff/pending`: the sign-off route check, setup,
-hold, and the slew, capacitance and port buffer
-misses, with full-17's whole-run figures and full-24's where they were
-measured.
-The clock tree misses its insertion delay and skew targets
+Open, each listed in `signoff/pending`: slack (hold and the shift
+constraints) and electrical (slew), with full-17's whole-run figures and
+full-24's where they were measured, until a whole sign-off run judges
+full-25. The clock tree misses its insertion delay and skew targets
 after three attempts (runs/routing.rst). The cell count is 2.8 times the
 planned 50,000. The three surviving mutants are argued equivalent in
 doc/verification.rst, section 1.6. The bench places an `ERROR` event and a
