@@ -164,10 +164,20 @@ proc hold_path_cells {path_end} {
 proc swap_hold_paths {hold_margin setup_margin} {
   set swapped 0
   set setup_floor [expr {min($setup_margin, [worst_slack -max])}]
+  # The paths are read before the first swap, since a netlist change
+  # invalidates the path objects.
+  set paths {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
                       -group_path_count 1000 -endpoint_path_count 1] {
     set endpoint [get_property $path_end endpoint]
-    foreach cell [hold_path_cells $path_end] {
+    if {[get_property $endpoint is_port]} continue
+    lappend paths [list [get_full_name $endpoint] [hold_path_cells $path_end]]
+  }
+  foreach path $paths {
+    lassign $path endpoint_name cells
+    set endpoint [get_pins $endpoint_name]
+    foreach cell $cells {
+      if {[get_property $endpoint slack_min] >= $hold_margin} break
       set before [get_property [get_cells $cell] ref_name]
       set slower [slower_vt $before]
       if {$slower eq "" || [get_lib_cells -quiet */$slower] eq ""} continue
@@ -176,7 +186,6 @@ proc swap_hold_paths {hold_margin setup_margin} {
       if {[get_property $endpoint slack_min] > $hold_before
           && [worst_slack -max] >= $setup_floor} {
         incr swapped
-        if {[get_property $endpoint slack_min] >= $hold_margin} break
       } else {
         replace_cell $cell $before
       }
