@@ -203,11 +203,17 @@ proc swap_hold_paths {hold_margin setup_margin} {
 # which the detailed router has left behind (RSZ-0074). Threshold voltage
 # swaps come before sizing and buffers, since they move no wire.
 # The swaps keep a margin, since they cost no cell and no wire. Sizing and
-# buffers repair only what sign-off would fail, because this stage reads the
-# extraction that sign-off makes (-4.68 ps of hold at FF in both on full-24)
-# and every new cell costs a detailed route over kept wires, which did not
-# converge on full-24 (runs/routing-closure.rst, section 10.6).
+# buffers would repair only what sign-off fails, because this stage reads
+# the extraction that sign-off makes (-4.68 ps of hold at FF in both on
+# full-24).
 set swap_margin 5
+# A new or resized cell needs a detailed route over the kept wires, which on
+# full-24 went from 1,236 to 749 violations in two passes of about 28
+# minutes and then stopped with DRT-1231 (runs/routing-closure.rst, section
+# 10.6). The repair therefore swaps threshold voltages alone, and a miss
+# that needs a new cell is listed in the log and left to the global route
+# stages. Setting eco_new_cells to 1 adds sizing, buffers and that route.
+set eco_new_cells 0
 # The swaps leave the estimator's state inconsistent for repair_design
 # (EST-0104 in full-24), so the routed parasitics are read again after them.
 foreach round {1 2} {
@@ -218,18 +224,24 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental -congestion_iterations 5 -allow_congestion
-repair_design -slew_margin 0 -cap_margin 0
+if {$eco_new_cells} {
+  repair_design -slew_margin 0 -cap_margin 0
+}
 puts "eco: after slew repair, slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
 repair_timing -setup -setup_margin $swap_margin -sequence "vt_swap" -max_iterations 2000
 puts "eco: after threshold voltage swaps"
 report_worst_slack -max -digits 1
 report_tns -digits 1
-repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer" -skip_gate_cloning
+if {$eco_new_cells} {
+  repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer" -skip_gate_cloning
+}
 foreach round {1 2} {
   puts "eco: hold swap round $round, [swap_hold_paths $swap_margin $swap_margin] cells to a slower threshold voltage"
 }
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin 0 -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+if {$eco_new_cells} {
+  repair_timing -hold -hold_margin 0 -setup_margin 0 -skip_pin_swap -skip_gate_cloning
+}
 
 # A resized cell may grow into its neighbour's padding, so it is unlocked
 # and legalized with the new ones.
@@ -288,6 +300,7 @@ if {[llength $touched]} {
   route_in_detail $build_dir/5_3_eco_drc.rpt
 }
 puts "eco: after repair, new nets estimated"
+report_check_types -max_slew -max_capacitance -violators -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
