@@ -68,23 +68,11 @@ set_output_delay {*}$ahb_outside -max 4000 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0    $ahb_outputs
 
 # ----------------------------------------------------------------------------
-# Asynchronous resets
+# Resets
 # ----------------------------------------------------------------------------
-# The tester holds both resets inactive through shift, so no release falls
-# inside it and the reset synchronizers have no removal check to meet. The
-# resets keep the 4.0 ns budget of the other inputs against the shift
-# period. The one core period bound of functional mode stays in that mode,
-# since with scan_mode high the bypassed reset reaches the D input of every
-# reset flop and no release at the core period happens in shift.
-set_false_path -hold -from [get_ports {core_rst_n ahb_rst_n}]
-
-# ----------------------------------------------------------------------------
-# Functional inputs from ahb_clk to core_clk
-# ----------------------------------------------------------------------------
-# scan_en holds every scan flop on its SI input, but the SDFH Liberty models
-# check D with no condition on SE, so the functional AHB to core crossings
-# would be timed as shift paths. Their hold is not timed here. The chain's
-# own crossing runs from the lockup latch to an SI pin and stays timed, as
-# do all paths inside one clock.
-set functional_inputs [get_pins */D]
-set_false_path -hold -from [get_clocks ahb_clk] -through $functional_inputs -to [get_clocks core_clk]
+# The tester holds both resets inactive through shift, so they are constant
+# in this mode, as scan_en and scan_mode are. With scan_mode high the
+# bypassed core reset reaches the D input of every reset flop, up to about
+# 1.8 ns from the port on full-24, so no bound of one core period would
+# hold there. Reset release is timed in functional mode.
+set_case_analysis 1 [get_ports {core_rst_n ahb_rst_n}]
