@@ -556,6 +556,20 @@ proc clock_input {inst} {
   return $input
 }
 
+# The branch of a gated leaf ends at its clock gate's output. A tap fed from
+# above the gate clocked entry 2 of the save/restore buffer ungated in run
+# full-25 (128 registers in sign-off's equivalence check), since the climb
+# had moved the tap's feed onto the gate's own clock input.
+proc gated_branch {branch} {
+  set nets {}
+  foreach net $branch {
+    lappend nets $net
+    set driver [driver_iterm $net]
+    if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} break
+  }
+  return $nets
+}
+
 proc leaf_offset {leaf register_mean} {
   return [expr {[mean_register_arrival [dict values [dict get $leaf registers]] slow] - $register_mean}]
 }
@@ -583,7 +597,7 @@ dict for {name leaf} $port_leaves {
   set offset [leaf_offset $leaf $register_mean]
   if {$offset <= $port_late} continue
   set buffer [dict get $leaf buffer]
-  set branch [clock_branch_of_net [[clock_input $buffer] getNet]]
+  set branch [gated_branch [clock_branch_of_net [[clock_input $buffer] getNet]]]
   if {[llength $branch] < $port_tap_level + 2} continue
   set key [[lindex $branch $port_tap_level] getName]
   if {![dict exists $taps $key]} {
