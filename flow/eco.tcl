@@ -8,9 +8,6 @@ source $flow_dir/stage_constraints.tcl
 source $flow_dir/slew_report.tcl
 open_stage $build_dir/5_2_route.odb "slow fast"
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_stage_constraints
-set_propagated_clock [all_clocks]
 set_dont_use [get_lib_cells $dont_use_cells]
 
 # ----------------------------------------------------------------------------
@@ -29,6 +26,15 @@ proc read_routed_parasitics {} {
   }
 }
 read_routed_parasitics
+
+# The port budgets count from a register clock pin chosen near the mean
+# arrival when the constraints are read. Read after the extraction, as
+# sign-off reads them, they time the ports as sign-off does. Read before it
+# on full-25, they showed +1.3 ps of hold where sign-off's order gave
+# -13.4 ps at SS on sr_rest_data[58] (probe hold-25s).
+set ::clock_tree_built 1
+read_stage_constraints
+set_propagated_clock [all_clocks]
 puts "eco: before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -144,7 +150,7 @@ proc slower_vt {master} {
   return ""
 }
 
-proc hold_path_cells {path_end} {
+proc data_path_cells {path_end} {
   set cells {}
   set points [get_property $path_end points]
   set pins [lmap point $points {get_full_name [get_property $point pin]}]
@@ -171,7 +177,7 @@ proc swap_hold_paths {hold_margin setup_margin} {
                       -group_path_count 1000 -endpoint_path_count 1] {
     set endpoint [get_property $path_end endpoint]
     if {[get_property $endpoint is_port]} continue
-    lappend paths [list [get_full_name $endpoint] [hold_path_cells $path_end]]
+    lappend paths [list [get_full_name $endpoint] [data_path_cells $path_end]]
   }
   foreach path $paths {
     lassign $path endpoint_name cells
@@ -185,6 +191,44 @@ proc swap_hold_paths {hold_margin setup_margin} {
       replace_cell $cell $slower
       if {[get_property $endpoint slack_min] > $hold_before
           && [worst_slack -max] >= $setup_floor} {
+        incr swapped
+      } else {
+        replace_cell $cell $before
+      }
+    }
+  }
+  return $swapped
+}
+
+# ----------------------------------------------------------------------------
+# Threshold voltage swaps for setup
+# ----------------------------------------------------------------------------
+# The same walk for setup misses takes the next faster threshold voltage. It
+# stands in for repair_timing's own swaps, which crash in the global
+# router's callback (signal 11 in grt::GlobalRouter::addDirtyNet) unless its
+# incremental mode is open.
+proc swap_setup_paths {setup_margin hold_margin} {
+  set swapped 0
+  set hold_floor [expr {min($hold_margin, [worst_slack -min])}]
+  set paths {}
+  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set endpoint [get_property $path_end endpoint]
+    if {[get_property $endpoint is_port]} continue
+    lappend paths [list [get_full_name $endpoint] [data_path_cells $path_end]]
+  }
+  foreach path $paths {
+    lassign $path endpoint_name cells
+    set endpoint [get_pins $endpoint_name]
+    foreach cell $cells {
+      if {[get_property $endpoint slack_max] >= $setup_margin} break
+      set before [get_property [get_cells $cell] ref_name]
+      set faster [faster_vt $before]
+      if {$faster eq "" || [get_lib_cells -quiet */$faster] eq ""} continue
+      set setup_before [get_property $endpoint slack_max]
+      replace_cell $cell $faster
+      if {[get_property $endpoint slack_max] > $setup_before
+          && [worst_slack -min] >= $hold_floor} {
         incr swapped
       } else {
         replace_cell $cell $before
@@ -220,26 +264,27 @@ foreach round {1 2} {
   puts "eco: slew swap round $round, [swap_slew_drivers] drivers to a faster threshold voltage, slew [sta::max_slew_violation_count]"
 }
 read_routed_parasitics
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
+foreach round {1 2} {
+  puts "eco: setup swap round $round, [swap_setup_paths $swap_margin $swap_margin] cells to a faster threshold voltage"
 }
-global_route -start_incremental -congestion_iterations 5 -allow_congestion
-if {$eco_new_cells} {
-  repair_design -slew_margin 0 -cap_margin 0
-}
-puts "eco: after slew repair, slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
-repair_timing -setup -setup_margin $swap_margin -sequence "vt_swap" -max_iterations 2000
-puts "eco: after threshold voltage swaps"
 report_worst_slack -max -digits 1
 report_tns -digits 1
-if {$eco_new_cells} {
-  repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer" -skip_gate_cloning
-}
 foreach round {1 2} {
   puts "eco: hold swap round $round, [swap_hold_paths $swap_margin $swap_margin] cells to a slower threshold voltage"
 }
 report_worst_slack -min -digits 1
+
+# Every swap comes before the global router's incremental mode opens. A cell
+# swapped while it was open lost its nets' wires when it closed, which left
+# 15 nets open in full-25's first sign-off run.
 if {$eco_new_cells} {
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  global_route -start_incremental -congestion_iterations 5 -allow_congestion
+  repair_design -slew_margin 0 -cap_margin 0
+  puts "eco: after slew repair, slew [sta::max_slew_violation_count] capacitance [sta::max_capacitance_violation_count]"
+  repair_timing -setup -setup_margin 0 -sequence "sizeup,swap,buffer" -skip_gate_cloning
   repair_timing -hold -hold_margin 0 -setup_margin 0 -skip_pin_swap -skip_gate_cloning
 }
 
@@ -295,7 +340,9 @@ foreach net $touched {
     odb::dbWire_destroy $wire
   }
 }
-global_route -end_incremental -congestion_iterations 5 -allow_congestion
+if {$eco_new_cells} {
+  global_route -end_incremental -congestion_iterations 5 -allow_congestion
+}
 if {[llength $touched]} {
   route_in_detail $build_dir/5_3_eco_drc.rpt
 }

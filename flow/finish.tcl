@@ -63,10 +63,12 @@ write_spef $build_dir/6_final.spef
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-set ::clock_tree_built 1
-read_stage_constraints
-set_propagated_clock [all_clocks]
+# The constraints follow the parasitics, as in sign-off, since the port
+# budgets count from a register clock pin chosen when they are read.
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final.spef
 }
+set ::clock_tree_built 1
+read_stage_constraints
+set_propagated_clock [all_clocks]
 report_stage 6_final

@@ -24,6 +24,14 @@ foreach {layer adjustment} $route_adjustments {
 global_route -verbose -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $build_dir/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
+
+# The port budgets count from a register clock pin chosen near the mean
+# arrival when the constraints are read. Read before any parasitics, they
+# left port hold paths at SS unrepaired that sign-off's order, with the
+# extraction read first, found 13.4 ps short on full-25 (probe hold-25s).
+# They are therefore read again over the route estimate.
+read_stage_constraints
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -26,6 +26,12 @@ set_dont_use [get_lib_cells $dont_use_cells]
 # move to the repeater.
 set repeater_cell BUFx6f_ASAP7_75t_R
 set repeaters     0
+# The stage aims 10% under the kit's 320 ps limit. On full-25 two more such
+# nets read 298 to 316 ps on the estimate and up to 337.4 ps routed, and 12
+# pins lay over 288 ps (probe margin-25).
+set slew_limit    320
+set slew_aim      [expr {0.9 * $slew_limit}]
+set_max_transition $slew_aim [current_design]
 
 proc pin_location {pin} {
   set iterm [sta::sta_to_db_pin $pin]
@@ -45,7 +51,7 @@ proc slew_miss_nets {} {
 }
 
 estimate_parasitics -global_routing
-puts "route slew: [sta::max_slew_violation_count] pins over the limit on the route estimate"
+puts "route slew: [sta::max_slew_violation_count] pins over $slew_aim ps on the route estimate"
 foreach round {1 2} {
   set nets [slew_miss_nets]
   if {[dict size $nets] == 0} break
@@ -77,7 +83,7 @@ foreach round {1 2} {
   detailed_placement
   global_route -end_incremental -congestion_iterations 5 -allow_congestion
   estimate_parasitics -global_routing
-  puts "route slew: round $round, $repeaters repeaters, [sta::max_slew_violation_count] pins over the limit"
+  puts "route slew: round $round, $repeaters repeaters, [sta::max_slew_violation_count] pins over $slew_aim ps"
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
