@@ -134,7 +134,7 @@ proc swap_slew_drivers {} {
 }
 
 # ----------------------------------------------------------------------------
-# Threshold voltage swaps for hold
+# Threshold voltage swaps for timing
 # ----------------------------------------------------------------------------
 # Each cell on the data path of a hold miss, launching flop first, tries the
 # next slower threshold voltage. A swap stays only if the endpoint gains
@@ -163,17 +163,27 @@ proc data_path_cells {path_end} {
       lappend cells $cell
     }
   }
-  # The capturing flop keeps its cell, since its hold time moves with it.
+  # The capturing flop keeps its cell, since its own check moves with it.
   return [lrange $cells 0 end-1]
 }
 
-proc swap_hold_paths {hold_margin setup_margin} {
+# One walk serves both checks. For hold the cells take a slower threshold
+# voltage and setup is guarded, for setup a faster one and hold is guarded.
+# The setup walk stands in for repair_timing's own swaps, which crash in the
+# global router's callback (signal 11 in grt::GlobalRouter::addDirtyNet)
+# unless its incremental mode is open.
+proc swap_paths {check margin guard_margin} {
+  if {$check eq "hold"} {
+    lassign {min slack_min slower_vt max} path_delay slack swap guard
+  } else {
+    lassign {max slack_max faster_vt min} path_delay slack swap guard
+  }
   set swapped 0
-  set setup_floor [expr {min($setup_margin, [worst_slack -max])}]
+  set guard_floor [expr {min($guard_margin, [worst_slack -$guard])}]
   # The paths are read before the first swap, since a netlist change
   # invalidates the path objects.
   set paths {}
-  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+  foreach path_end [find_timing_paths -path_delay $path_delay -slack_max $margin \
                       -group_path_count 1000 -endpoint_path_count 1] {
     set endpoint [get_property $path_end endpoint]
     if {[get_property $endpoint is_port]} continue
@@ -183,52 +193,14 @@ proc swap_hold_paths {hold_margin setup_margin} {
     lassign $path endpoint_name cells
     set endpoint [get_pins $endpoint_name]
     foreach cell $cells {
-      if {[get_property $endpoint slack_min] >= $hold_margin} break
+      if {[get_property $endpoint $slack] >= $margin} break
       set before [get_property [get_cells $cell] ref_name]
-      set slower [slower_vt $before]
-      if {$slower eq "" || [get_lib_cells -quiet */$slower] eq ""} continue
-      set hold_before [get_property $endpoint slack_min]
-      replace_cell $cell $slower
-      if {[get_property $endpoint slack_min] > $hold_before
-          && [worst_slack -max] >= $setup_floor} {
-        incr swapped
-      } else {
-        replace_cell $cell $before
-      }
-    }
-  }
-  return $swapped
-}
-
-# ----------------------------------------------------------------------------
-# Threshold voltage swaps for setup
-# ----------------------------------------------------------------------------
-# The same walk for setup misses takes the next faster threshold voltage. It
-# stands in for repair_timing's own swaps, which crash in the global
-# router's callback (signal 11 in grt::GlobalRouter::addDirtyNet) unless its
-# incremental mode is open.
-proc swap_setup_paths {setup_margin hold_margin} {
-  set swapped 0
-  set hold_floor [expr {min($hold_margin, [worst_slack -min])}]
-  set paths {}
-  foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
-                      -group_path_count 1000 -endpoint_path_count 1] {
-    set endpoint [get_property $path_end endpoint]
-    if {[get_property $endpoint is_port]} continue
-    lappend paths [list [get_full_name $endpoint] [data_path_cells $path_end]]
-  }
-  foreach path $paths {
-    lassign $path endpoint_name cells
-    set endpoint [get_pins $endpoint_name]
-    foreach cell $cells {
-      if {[get_property $endpoint slack_max] >= $setup_margin} break
-      set before [get_property [get_cells $cell] ref_name]
-      set faster [faster_vt $before]
-      if {$faster eq "" || [get_lib_cells -quiet */$faster] eq ""} continue
-      set setup_before [get_property $endpoint slack_max]
-      replace_cell $cell $faster
-      if {[get_property $endpoint slack_max] > $setup_before
-          && [worst_slack -min] >= $hold_floor} {
+      set other [$swap $before]
+      if {$other eq "" || [get_lib_cells -quiet */$other] eq ""} continue
+      set slack_before [get_property $endpoint $slack]
+      replace_cell $cell $other
+      if {[get_property $endpoint $slack] > $slack_before
+          && [worst_slack -$guard] >= $guard_floor} {
         incr swapped
       } else {
         replace_cell $cell $before
@@ -265,12 +237,12 @@ foreach round {1 2} {
 }
 read_routed_parasitics
 foreach round {1 2} {
-  puts "eco: setup swap round $round, [swap_setup_paths $swap_margin $swap_margin] cells to a faster threshold voltage"
+  puts "eco: setup swap round $round, [swap_paths setup $swap_margin $swap_margin] cells to a faster threshold voltage"
 }
 report_worst_slack -max -digits 1
 report_tns -digits 1
 foreach round {1 2} {
-  puts "eco: hold swap round $round, [swap_hold_paths $swap_margin $swap_margin] cells to a slower threshold voltage"
+  puts "eco: hold swap round $round, [swap_paths hold $swap_margin $swap_margin] cells to a slower threshold voltage"
 }
 report_worst_slack -min -digits 1
 
