@@ -26,10 +26,10 @@ global_route -verbose -congestion_iterations 5 -allow_congestion \
 estimate_parasitics -global_routing
 
 # The port budgets count from a register clock pin chosen near the mean
-# arrival when the constraints are read. Read before any parasitics, they
-# left port hold paths at SS unrepaired that sign-off's order, with the
-# extraction read first, found 13.4 ps short on full-25 (probe hold-25s).
-# They are therefore read again over the route estimate.
+# arrival when the constraints are read, so they are read again over the
+# route estimate. On full-25's final database the port hold paths at SS
+# read -51.3 ps with the constraints read before the parasitics, against
+# +2.8 ps with them read after (probe eco-25).
 read_stage_constraints
 set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
