@@ -29,12 +29,7 @@ read_routed_parasitics
 
 # The port budgets count from a register clock pin chosen near the mean
 # arrival when the constraints are read, so they are read after the
-# extraction, in sign-off's order. Sign-off loads one corner a session and
-# this stage two, so the choice can still differ. On full-25's routed design
-# the worst hold read +1.3 ps here with the constraints read first, +2.8 ps
-# with them read after the extraction, and -13.4 ps at SS on
-# sr_rest_data[58] in a session of the slow corner alone (probes eco-25 and
-# hold-25s).
+# extraction, in sign-off's order.
 set ::clock_tree_built 1
 read_stage_constraints
 set_propagated_clock [all_clocks]

@@ -24,15 +24,6 @@ foreach {layer adjustment} $route_adjustments {
 global_route -verbose -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $build_dir/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
-
-# The port budgets count from a register clock pin chosen near the mean
-# arrival when the constraints are read, so they are read again over the
-# route estimate. The choice moves with the session's parasitics. On
-# full-25's routed design the worst port hold at SS read +1.3 and +2.8 ps in
-# the repair after routing, -51.3 ps in the finish report and -13.4 ps in
-# sign-off's order with the slow corner alone (probes eco-25 and hold-25s).
-read_stage_constraints
-set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
