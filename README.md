@@ -53,12 +53,14 @@ results below. Every figure names the run that made it. Runs are recorded in
 5a3d369 run full-17 at commit 2eba71c, whose stages up to global route
 are those of 5a3d369, run full-22 at commit 0e092a5 and run full-23 at
 commit 046a74a, its tree and global route at e511bda, and run full-24 at
-commit 43cfec8, its global route timing stage at ed51896.
+commit 43cfec8, its global route timing stage at ed51896, and run full-25
+on full-24's tree at commit 9e5fe17, its timing stage at 2840998, its
+detailed route at 8d8cb49 and its repair after routing at 869eab6.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | -119.4 ps in sign-off and in the finish stage's report, 1,419 endpoints (missed); -47.5 ps after repair at global route; +1.7 ps at global route, TNS 0.0 ps; +23.9 ps routed and extracted before the repair after routing, not judged by sign-off; +9.5 ps at global route, TNS 0.0 ps; +34.1 ps routed and extracted before the repair after routing, not judged by sign-off | full-17; full-23; full-24 |
-| Hold at FF | slack not negative | -9.9 ps in sign-off, 20 endpoints (missed); +14.3 ps at global route; +10.0 ps at global route, -6.1 ps routed and extracted before the repair after routing; +10.0 ps at global route, -4.7 ps routed and extracted before the repair after routing | full-17; full-23; full-24 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | -119.4 ps in sign-off and in the finish stage's report, 1,419 endpoints (missed); -47.5 ps after repair at global route; +1.7 ps at global route, TNS 0.0 ps; +23.9 ps routed and extracted before the repair after routing, not judged by sign-off; +9.5 ps at global route, TNS 0.0 ps; +34.1 ps routed and extracted before the repair after routing, not judged by sign-off; +26.2 ps at global route, -4.2 ps routed and extracted, met in sign-off at every corner after threshold voltage swaps | full-17; full-23; full-24; full-25 |
+| Hold at FF | slack not negative | -9.9 ps in sign-off, 20 endpoints (missed); +14.3 ps at global route; +10.0 ps at global route, -6.1 ps routed and extracted before the repair after routing; +10.0 ps at global route, -4.7 ps routed and extracted before the repair after routing; +7.6 ps at global route, +1.3 ps routed and extracted, -28.3 ps in sign-off on port paths whose nets the repair had left without wires, +5.1 ps at FF and +22.3 ps at SS on the repair with whole wires in sign-off's order | full-17; full-23; full-24; full-25 and probe eco-25 |
 | Sustained throughput | at least 1.75 symbols a cycle | 1.862 symbols a cycle on the RTL | signoff bench, commit 96328c7 |
 | Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0, RTL and clock-tree netlist | signoff bench; read-latency on full-14 |
 | Post-route read latency | as on the RTL | 5 cycles on all 14 banks, RTL and routed netlist | read-latency on full-17 |
@@ -69,7 +71,7 @@ commit 43cfec8, its global route timing stage at ed51896.
 | Clock insertion delay at SS | at most 400 ps | 184.1 to 571.4 ps routed and extracted (missed); best of three attempts 302.4 to 411.7 ps | check-clock-tree on full-17 and probe cts-3 |
 | Flop-to-flop skew at SS | at most 50 ps | 374.7 ps with the reset synchroniser's intended lead, routed and extracted (missed); best of three attempts 90.6 ps | check-clock-tree on full-17 and probe cts-3 |
 | SRAM clock lead at FF | at least 50 ps | 55.2 to 80.4 ps on all 14 banks, routed and extracted; 51.2 to 76.9 ps on the tree's placement estimate | check-clock-tree on full-17 and on full-23's tree |
-| Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed); the same global route routed again with no router marker after nine passes, not judged by sign-off; no router marker after eight passes on the current flow, not yet judged by sign-off, in full-23 and again in full-24 | full-17; drt-17; full-23; full-24 |
+| Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed); the same global route routed again with no router marker after nine passes, not judged by sign-off; no router marker after eight passes on the current flow in full-23, full-24 and full-25; sign-off's routing check passes on full-24's route | full-17; drt-17; full-23; full-24; full-25 |
 | Static IR drop | 3% per rail | 2.66% on VDD, 2.46% on VSS, at the 48 bump points of each rail | signoff ir on full-17 |
 | Coverage | 90% of lines and branches | 100% of 948 lines and 418 branches | signoff, commit e6bf56d |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff, commit e6bf56d |
@@ -186,7 +188,21 @@ then met setup by 4,462.9 ps. A swap of the launching flop to RVT took the
 one hold miss from -4.7 to +4.8 ps. Run full-25 took full-24's tree into
 a clean clone with these changes and ended global route at +26.2 ps of
 setup, TNS 0.0 ps, and +7.6 ps of hold, with no pin over the slew limit on
-the estimate after the new route slew stage (section 11.2).
+the estimate after the new route slew stage (section 11.2). Its detailed
+route ended with no violation after eight passes in 2 hours 8 minutes, and
+its repair after routing, now by threshold voltage swaps alone, ended at
++16.5 ps of setup and +5.1 ps of hold with 6 slew pins over the limit
+(sections 11.3 and 11.4). Its whole sign-off run found three faults of the
+flow (section 11.5). A port register tap of the tree stage had climbed
+above a clock gate and clocked entry 2 of the save/restore buffer ungated,
+which failed equiv, rtl and gatesim and stopped power and ir. The repair
+after routing had swapped cells while the global router's incremental
+mode was open, whose close left 15 nets without wires, which failed lvs
+and parasitics and the hold of the port paths on them. The changed shift
+constraints failed constrained. Each is fixed in the flow or the
+constraints, and probe eco-25 repaired full-25's route with every wire
+kept, with hold met at SS and FF in sign-off's order (section 11.6). Run
+full-26 takes these fixes from the tree stage on.
 On drt-17 the repair after routing took setup from -119.3 to -69.3 ps, hold from -10.0 to
 +5.0 ps and slew misses from 2,977 to 30, but its 3,933 rerouted nets drove
 the router's first pass to 22,082 markers at 30%, and it was stopped
