@@ -435,6 +435,18 @@ y = 95 to 225 um, where full-17's router left most of its markers.
      - 0
      - not recorded
      - Placement from the data flow, section 10.7
+   * - full-26
+     - full-25's placement, clean clone at fa6945b, timing stage at 6fca659
+     - 14
+     - first global route stage; timing stage running
+     - -170.9 (global route, before setup repair)
+     - not recorded
+     - -16.0 (global route)
+     - 10 on the first route
+     - not yet routed
+     - not yet routed
+     - not recorded
+     - Placement from the data flow, section 12
    * - full-25
      - full-24's tree, clean clone at 9e5fe17, timing stage at 2840998, route slew stage and detailed route at 8d8cb49, repair after routing at 869eab6
      - 14
