@@ -75,7 +75,7 @@ detailed route at 8d8cb49 and its repair after routing at 869eab6.
 | Static IR drop | 3% per rail | 2.66% on VDD, 2.46% on VSS, at the 48 bump points of each rail | signoff ir on full-17 |
 | Coverage | 90% of lines and branches | 100% of 948 lines and 418 branches | signoff, commit e6bf56d |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff, commit e6bf56d |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the stale record row alone, OPEN without it; routing, drc, lvs, slack, clocks and electrical open, 22 checks pass | full-17, sign-off at commit e2e7260; drc, lvs and clocks pass in a partial run on probe full-24r |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the stale record row alone, OPEN without it; routing, drc, lvs, slack, clocks and electrical open, 22 checks pass; not signed off: equiv, rtl, gatesim, lvs, parasitics, slack and constrained fail, power and ir stop, electrical open on 6 slew pins, while drc, clocks, crossings, grid, placement, macros, corners, exceptions, sdc and the function checks pass | full-17, sign-off at commit e2e7260; routing passes on probe full-24r; full-25, sign-off at commit b24ae38 |
 
 ## Status
 
