@@ -208,10 +208,12 @@ On drt-17 the repair after routing took setup from -119.3 to -69.3 ps, hold from
 the router's first pass to 22,082 markers at 30%, and it was stopped
 (runs/eco.rst, section 4).
 
-Open, each listed in `signoff/pending`: slack (hold and the shift
-constraints) and electrical (slew), with full-17's whole-run figures and
-full-24's where they were measured, until a whole sign-off run judges
-full-25. The clock tree misses its insertion delay and skew targets
+Open, each listed in `signoff/pending` with full-25's whole-run figures:
+equiv, rtl, gatesim, power and ir (the port register tap above a clock
+gate), lvs, parasitics and slack (the nets left without wires), constrained
+(the shift resets) and electrical (6 slew pins). Their fixes are committed
+and were checked by probes and the early run, but no whole sign-off run
+has judged them yet. The clock tree misses its insertion delay and skew targets
 after three attempts (runs/routing.rst). The cell count is 2.8 times the
 planned 50,000. The three surviving mutants are argued equivalent in
 doc/verification.rst, section 1.6. The bench places an `ERROR` event and a
