@@ -63,14 +63,14 @@ detailed route at 8d8cb49 and its repair after routing at 869eab6.
 | Hold at FF | slack not negative | -9.9 ps in sign-off, 20 endpoints (missed); +14.3 ps at global route; +10.0 ps at global route, -6.1 ps routed and extracted before the repair after routing; +10.0 ps at global route, -4.7 ps routed and extracted before the repair after routing; +7.6 ps at global route, +1.3 ps routed and extracted, -28.3 ps in sign-off on port paths whose nets the repair had left without wires, +5.1 ps at FF and +22.3 ps at SS on the repair with whole wires in sign-off's order | full-17; full-23; full-24; full-25 and probe eco-25 |
 | Sustained throughput | at least 1.75 symbols a cycle | 1.862 symbols a cycle on the RTL | signoff bench, commit 96328c7 |
 | Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0, RTL and clock-tree netlist | signoff bench; read-latency on full-14 |
-| Post-route read latency | as on the RTL | 5 cycles on all 14 banks, RTL and routed netlist | read-latency on full-17 |
+| Post-route read latency | as on the RTL | 5 cycles on all 14 banks, RTL and routed netlist | read-latency on full-17 and on full-25 |
 | Cells | about 50,000 (estimate), at most 150,000 | 140,910 at synthesis (signoff size, commit 991852d); 140,862 from `make synth` at commit 0ed82c5 | signoff size; full-20 |
-| SLVT share | at most 25% of cells | 15.2% of 156,423 cells, routed | check-layout on full-17 |
+| SLVT share | at most 25% of cells | 15.2% of 156,423 cells, routed; 16.0% of 167,757 cells, routed | check-layout on full-17; on full-25 |
 | Outline | about 1.2:1 at 48% | 380.106 x 316.710 um core, 1.20:1, 48.0% | full-14b |
 | Pin sides, M7 reservation | east, west, south; 8 of 24 M7 tracks | pins pass; no signal shape on the 2,007 owned M7 tracks | check-layout on full-17 |
 | Clock insertion delay at SS | at most 400 ps | 184.1 to 571.4 ps routed and extracted (missed); best of three attempts 302.4 to 411.7 ps | check-clock-tree on full-17 and probe cts-3 |
 | Flop-to-flop skew at SS | at most 50 ps | 374.7 ps with the reset synchroniser's intended lead, routed and extracted (missed); best of three attempts 90.6 ps | check-clock-tree on full-17 and probe cts-3 |
-| SRAM clock lead at FF | at least 50 ps | 55.2 to 80.4 ps on all 14 banks, routed and extracted; 51.2 to 76.9 ps on the tree's placement estimate | check-clock-tree on full-17 and on full-23's tree |
+| SRAM clock lead at FF | at least 50 ps | 55.2 to 80.4 ps on all 14 banks, routed and extracted; 51.2 to 76.9 ps on the tree's placement estimate; 46.8 ps on bank 7 and 48.4 ps on bank 11 (missed), 54.2 to 73.2 ps on the other 12, routed and extracted | check-clock-tree on full-17, on full-23's tree and on full-25 |
 | Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed); the same global route routed again with no router marker after nine passes, not judged by sign-off; no router marker after eight passes on the current flow in full-23, full-24 and full-25; sign-off's routing check passes on full-24's route | full-17; drt-17; full-23; full-24; full-25 |
 | Static IR drop | 3% per rail | 2.66% on VDD, 2.46% on VSS, at the 48 bump points of each rail | signoff ir on full-17 |
 | Coverage | 90% of lines and branches | 100% of 948 lines and 418 branches | signoff, commit e6bf56d |
