@@ -450,15 +450,15 @@ y = 95 to 225 um, where full-17's router left most of its markers.
    * - full-25
      - full-24's tree, clean clone at 9e5fe17, timing stage at 2840998, route slew stage and detailed route at 8d8cb49, repair after routing at 869eab6
      - 14
-     - repair after routing, threshold voltage swaps alone; finish and sign-off running
-     - +26.2 (global route), -4.2 (routed, extracted), +16.5 (after the repair)
+     - GDS and a whole sign-off run, SIGNOFF FAIL, 17 checks passing
+     - +26.2 (global route), -4.2 (routed, extracted), +8.3 (sign-off)
      - 0.0
-     - +7.6 (global route), +1.3 (routed, extracted), +5.1 (after the repair)
+     - +7.6 (global route), +1.3 (routed, extracted), -28.3 (sign-off, on nets left without wires)
      - 9 on the timing stage's new route
      - 0
      - 0
      - 64,219 (global route)
-     - Placement from the data flow, sections 11.1 to 11.4
+     - Placement from the data flow, sections 11.1 to 11.6
    * - drt-17
      - 2eba71c on full-17's global route
      - 14

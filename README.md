@@ -197,8 +197,8 @@ flow (section 11.5). A port register tap of the tree stage had climbed
 above a clock gate and clocked entry 2 of the save/restore buffer ungated,
 which failed equiv, rtl and gatesim and stopped power and ir. The repair
 after routing had swapped cells while the global router's incremental
-mode was open, whose close left 15 nets without wires, which failed lvs
-and parasitics and the hold of the port paths on them. The changed shift
+mode was open, whose close left 15 nets without wires, which failed lvs,
+routing and parasitics and the hold of the port paths on them. The changed shift
 constraints failed constrained. Each is fixed in the flow or the
 constraints, and probe eco-25 repaired full-25's route with every wire
 kept, with hold met at SS and FF in sign-off's order (section 11.6). Run
