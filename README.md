@@ -245,7 +245,10 @@ inflation of global placement and the setup repair after placement to save
 time, so placed timing and congestion are judged on `make place`. A
 clean CI run with an empty HOME took 13.3 minutes (798 s) at commit
 0ed82c5, beside the global route of run full-19 on the same 15 cores,
-within the 20-minute aim. The flow branch set that time.
+within the 20-minute aim. The flow branch set that time. At commit
+3c382d3 it took 21.4 minutes (1,282 s) beside the global route timing stage
+of run full-26, over the aim, and 19.4 minutes (1,164 s) at commit 73124d4
+beside full-25's sign-off run.
 
 ## Sign-off
 
