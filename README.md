@@ -248,7 +248,7 @@ clean CI run with an empty HOME took 13.3 minutes (798 s) at commit
 within the 20-minute aim. The flow branch set that time. At commit
 3c382d3 it took 21.4 minutes (1,282 s) beside the global route timing stage
 of run full-26, over the aim, and 19.4 minutes (1,164 s) at commit 73124d4
-beside full-25's sign-off run.
+beside full-25's sign-off run and full-26's tree stage.
 
 ## Sign-off
 
