@@ -438,11 +438,11 @@ y = 95 to 225 um, where full-17's router left most of its markers.
    * - full-26
      - full-25's placement, clean clone at fa6945b, timing stage at 6fca659
      - 14
-     - first global route stage; timing stage running
-     - -170.9 (global route, before setup repair)
-     - not recorded
-     - -16.0 (global route)
-     - 10 on the first route
+     - global route timing stage
+     - -24.4 (global route)
+     - -71.9
+     - +6.6 (global route)
+     - 17 on the timing stage's new route
      - not yet routed
      - not yet routed
      - not recorded
