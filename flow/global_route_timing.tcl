@@ -24,6 +24,15 @@ foreach {layer adjustment} $route_adjustments {
 global_route -verbose -congestion_iterations 5 -allow_congestion \
   -congestion_report_file $build_dir/5_1_congestion_design.rpt
 estimate_parasitics -global_routing
+
+# The port budgets count from a register clock pin that the budget helper
+# picks near the mean arrival when the constraints are read. Read at the
+# open of this stage, with no parasitics, they picked a pin that arrived at
+# 619.8 ps at SS on full-26's route estimate, 123.3 ps after the register
+# that captured sr_save_ready, and the stage ended at -24.4 ps on those
+# port paths. They are therefore read again over the route estimate.
+read_stage_constraints
+set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
