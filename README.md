@@ -206,8 +206,9 @@ full-26 takes these fixes from the tree stage on. Its global route timing
 stage ended at -24.4 ps of setup on port paths from `sr_save_ready`, whose
 input delay counted from a clock pin that the budget helper had picked
 with no parasitics, 123.3 ps after the capturing register at SS, so that
-stage now reads its constraints again over its route estimate, which no
-run has done yet (section 12).
+stage now reads its constraints again over its route estimate. On the
+saved stage that alone gives +13.3 ps of setup and +6.6 ps of hold (probe
+reread-26), and no run of the stage has made it yet (section 12).
 On drt-17 the repair after routing took setup from -119.3 to -69.3 ps, hold from -10.0 to
 +5.0 ps and slew misses from 2,977 to 30, but its 3,933 rerouted nets drove
 the router's first pass to 22,082 markers at 30%, and it was stopped
