@@ -96,6 +96,7 @@ module edec_lane_history
   logic [WORD_BITS-1:0]      slot_address [SLOTS];
   logic [SLOTS-1:0]          slot_pending;
   logic [SLOTS-1:0]          slot_conflict;
+  logic [SLOTS-1:0]          slot_at_head;
   logic [ROW_BITS-1:0]       slot_data    [SLOTS];
   logic [ROW_BITS-1:0]       slot_input;
 
@@ -141,9 +142,7 @@ module edec_lane_history
     assign slot_conflict[m] = slot_pending[m] && (slot_row[m] == head_row);
   end
 
-  assign write_conflict = |slot_conflict;
-  assign slot_free      = !slot_pending[allocate_slot];
-  assign read_row       = slot_data[read_slot];
+  assign read_row = slot_data[read_slot];
 
   // --------------------------------------------------------------------------
   // Write queue
@@ -237,6 +236,18 @@ module edec_lane_history
       write_request_age <= write_request_age + 3'd1;
     end
   end
+
+  // A slot whose write is granted in this cycle is in the SRAM before any
+  // read that leaves now, so it neither holds a symbol nor blocks its reuse.
+  // The late grant enters only the last gate, after the row compare.
+  for (genvar m = 0; m < SLOTS; m++) begin : head
+    assign slot_at_head[m] = write_head_valid && (write_head_slot == 3'(m));
+  end
+
+  assign write_conflict = (|(slot_conflict & ~slot_at_head))
+                       || ((|(slot_conflict & slot_at_head)) && !write_grant);
+  assign slot_free      = !slot_pending[allocate_slot]
+                       || (slot_at_head[allocate_slot] && write_grant);
 
   assign write_request_valid   = write_head_valid;
   assign write_request_bank    = write_head_bank;
