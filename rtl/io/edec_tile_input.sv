@@ -103,7 +103,9 @@ module edec_tile_input
     end
   end
 
-  assign td_tready = tready_reg;
-  assign td_space  = space_reg;
+  // The synchronized reset asserts between edges, so the ports are gated by
+  // it and no beat is taken at the first edge of a reset.
+  assign td_tready = tready_reg && !reset;
+  assign td_space  = space_reg & {NUM_THREADS{!reset}};
 
 endmodule

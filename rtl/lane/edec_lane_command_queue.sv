@@ -34,6 +34,7 @@ module edec_lane_command_queue
   // --------------------------------------------------------------------------
   // Input register
   // --------------------------------------------------------------------------
+  logic        ready_reg;
   logic        input_valid;
   logic [19:0] input_data;
   logic        unused_reserved_bits;
@@ -167,7 +168,7 @@ module edec_lane_command_queue
 
     // The thread of the next command is unknown, so both queues must have room
     // for it behind the input register and a command taken in this cycle.
-    assign room[t] = (queue_count[t] + 3'(push[t]) + 3'(cmd_ready)) < 3'(DEPTH);
+    assign room[t] = (queue_count[t] + 3'(push[t]) + 3'(ready_reg)) < 3'(DEPTH);
   end
 
   // --------------------------------------------------------------------------
@@ -175,10 +176,14 @@ module edec_lane_command_queue
   // --------------------------------------------------------------------------
   always_ff @(posedge clock) begin
     if (reset) begin
-      cmd_ready <= 1'b0;
+      ready_reg <= 1'b0;
     end else begin
-      cmd_ready <= room[0] & room[1];
+      ready_reg <= room[0] & room[1];
     end
   end
+
+  // The synchronized reset asserts between edges, so the port is gated by it
+  // and no command is taken at the first edge of a reset.
+  assign cmd_ready = ready_reg && !reset;
 
 endmodule

@@ -30,10 +30,11 @@ module edec_lane_result (
   // --------------------------------------------------------------------------
   // Reservation count
   // --------------------------------------------------------------------------
+  logic       valid_reg;
   logic       taken;
   logic [3:0] reserved;
 
-  assign taken           = sym_valid & sym_ready;
+  assign taken           = valid_reg & sym_ready;
   assign space_available = reserved < 4'(CAPACITY);
 
   always_ff @(posedge clock) begin
@@ -57,7 +58,7 @@ module edec_lane_result (
   logic        queue_pop;
 
   assign queue_empty = queue_count == 4'd0;
-  assign port_open   = !sym_valid || sym_ready;
+  assign port_open   = !valid_reg || sym_ready;
   assign queue_pop   = port_open && !queue_empty;
   assign queue_push  = result_valid && !(port_open && queue_empty);
 
@@ -93,12 +94,16 @@ module edec_lane_result (
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      sym_valid <= 1'b0;
+      valid_reg <= 1'b0;
       sym_data  <= '0;
     end else if (port_open) begin
-      sym_valid <= present;
+      valid_reg <= present;
       sym_data  <= present_word;
     end
   end
+
+  // The synchronized reset asserts between edges, so the port is gated by it
+  // and a result offered when it asserts is withdrawn at once.
+  assign sym_valid = valid_reg && !reset;
 
 endmodule

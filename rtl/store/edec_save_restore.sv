@@ -70,6 +70,9 @@ module edec_save_restore
   logic        save_finished;
   logic        restore_finished;
   logic        switch_finish;
+  logic        save_valid_reg;
+  logic        rest_request_reg;
+  logic        rest_ready_reg;
 
   assign switch_request_ready[0] = !reset && !busy;
   assign switch_request_ready[1] = !reset && !busy && !switch_request_valid[0];
@@ -207,17 +210,17 @@ module edec_save_restore
   logic [BEAT_BITS-1:0]    save_beat;
 
   assign beats_waiting = buffered_beats - (BUFFER_BITS + 2)'(save_loaded);
-  assign save_load     = (!sr_save_valid || sr_save_ready) && (beats_waiting != '0);
+  assign save_load     = (!save_valid_reg || sr_save_ready) && (beats_waiting != '0);
   assign save_beat     = save_half ? row_buffer[save_row][ROW_BITS-1:BEAT_BITS] : row_buffer[save_row][BEAT_BITS-1:0];
 
   always_ff @(posedge clock) begin
     if (reset) begin
-      sr_save_valid <= 1'b0;
+      save_valid_reg <= 1'b0;
       sr_save_data  <= '0;
       save_row      <= '0;
       save_half     <= 1'b0;
     end else begin
-      sr_save_valid <= (beats_waiting != '0) || (sr_save_valid && !sr_save_ready);
+      save_valid_reg <= (beats_waiting != '0) || (save_valid_reg && !sr_save_ready);
       if (save_load) begin
         sr_save_data <= save_beat;
         save_half    <= !save_half;
@@ -244,7 +247,7 @@ module edec_save_restore
     end
   end
 
-  assign save_finished = !save_active || ((save_rows_granted == ROW_COUNT_BITS'(SET_ROWS)) && (rows_reserved == '0) && !sr_save_valid);
+  assign save_finished = !save_active || ((save_rows_granted == ROW_COUNT_BITS'(SET_ROWS)) && (rows_reserved == '0) && !save_valid_reg);
 
   // --------------------------------------------------------------------------
   // Restore port
@@ -269,7 +272,7 @@ module edec_save_restore
   logic                                   restore_full;
   logic                                   restore_half;
 
-  assign restore_arrival    = sr_rest_valid && sr_rest_ready;
+  assign restore_arrival    = sr_rest_valid && rest_ready_reg;
   assign restore_write_slot = restore_write_pointer + QUEUE_BITS'(restore_arrived);
   assign restore_count      = restore_held + (QUEUE_BITS + 1)'(restore_arrived);
   assign restore_left       = restore_count - (QUEUE_BITS + 1)'(restore_moved);
@@ -299,8 +302,8 @@ module edec_save_restore
       restore_read_pointer  <= '0;
       restore_held          <= '0;
       restore_beats         <= '0;
-      sr_rest_request       <= 1'b0;
-      sr_rest_ready         <= 1'b0;
+      rest_request_reg       <= 1'b0;
+      rest_ready_reg         <= 1'b0;
     end else begin
       restore_arrived       <= restore_arrival;
       restore_write_pointer <= restore_write_slot;
@@ -308,14 +311,14 @@ module edec_save_restore
       restore_held          <= restore_left;
       if (switch_accept) begin
         restore_beats   <= '0;
-        sr_rest_request <= accept_flags[FLAG_RESTORE];
-        sr_rest_ready   <= accept_flags[FLAG_RESTORE];
+        rest_request_reg <= accept_flags[FLAG_RESTORE];
+        rest_ready_reg   <= accept_flags[FLAG_RESTORE];
       end else begin
         restore_beats   <= restore_beats_next;
-        sr_rest_request <= sr_rest_request && (restore_beats_next != BEAT_COUNT_BITS'(SET_BEATS));
-        sr_rest_ready   <= sr_rest_request &&
-                           ((restore_left + (QUEUE_BITS + 1)'(sr_rest_ready)) < (QUEUE_BITS + 1)'(QUEUE_BEATS)) &&
-                           ((restore_beats_next + BEAT_COUNT_BITS'(sr_rest_ready)) < BEAT_COUNT_BITS'(SET_BEATS));
+        rest_request_reg <= rest_request_reg && (restore_beats_next != BEAT_COUNT_BITS'(SET_BEATS));
+        rest_ready_reg   <= rest_request_reg &&
+                           ((restore_left + (QUEUE_BITS + 1)'(rest_ready_reg)) < (QUEUE_BITS + 1)'(QUEUE_BEATS)) &&
+                           ((restore_beats_next + BEAT_COUNT_BITS'(rest_ready_reg)) < BEAT_COUNT_BITS'(SET_BEATS));
       end
     end
   end
@@ -413,6 +416,15 @@ module edec_save_restore
   assign write_request_address = {switch_thread, restore_offset};
 
   assign restore_finished = !restore_active || (restore_rows_written == ROW_COUNT_BITS'(SET_ROWS));
+
+  // --------------------------------------------------------------------------
+  // Handshake ports
+  // --------------------------------------------------------------------------
+  // The synchronized reset asserts between edges, so these ports are gated by
+  // it and no beat changes hands at the first edge of a reset.
+  assign sr_save_valid   = save_valid_reg   && !reset;
+  assign sr_rest_request = rest_request_reg && !reset;
+  assign sr_rest_ready   = rest_ready_reg   && !reset;
 
   // --------------------------------------------------------------------------
   // Checks

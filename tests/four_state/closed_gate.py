@@ -18,7 +18,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", default="edec")
-    parser.add_argument("--register", default="g_lane[0].u_lane.command_queue.cmd_ready$")
+    parser.add_argument("--register", default="g_lane[0].u_lane.command_queue.ready_reg$")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
