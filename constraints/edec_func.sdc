@@ -68,10 +68,15 @@ set_output_delay {*}$core_outside -max 680 $context_outputs
 set_output_delay {*}$core_outside -min 0   $context_outputs
 
 # Test, south
-set test_inputs  [get_ports {scan_en scan_mode scan_in*}]
-set test_outputs [get_ports {scan_out*}]
+# Chain 0 starts with the ahb_clk flops, so its scan input takes the AHB
+# clock's reference and the other seven chains the core clock's.
+set test_inputs      [get_ports {scan_en scan_mode scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set test_ahb_inputs  [get_ports {scan_in[0]}]
+set test_outputs     [get_ports {scan_out*}]
 set_input_delay  {*}$core_outside -max 500 $test_inputs
 set_input_delay  {*}$core_outside -min 0   $test_inputs
+set_input_delay  {*}$ahb_outside  -max 500 $test_ahb_inputs
+set_input_delay  {*}$ahb_outside  -min 0   $test_ahb_inputs
 set_output_delay {*}$core_outside -max 500 $test_outputs
 set_output_delay {*}$core_outside -min 0   $test_outputs
 

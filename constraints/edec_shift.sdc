@@ -49,7 +49,8 @@ set ahb_outside  [at_mean_arrival ahb_clk]
 set core_inputs  [get_ports {cmd0_valid cmd0_data* cmd1_valid cmd1_data* sym0_ready sym1_ready
                              td_tvalid td_tdata* td_tdest* td_tlast
                              sr_save_ready sr_rest_valid sr_rest_data*
-                             scan_en scan_mode scan_in* core_rst_n}]
+                             scan_en scan_mode core_rst_n
+                             scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_outputs [get_ports {cmd0_ready cmd1_ready sym0_valid sym0_data* sym1_valid sym1_data*
                              td_tready td_space*
                              sr_save_valid sr_save_data* sr_save_thread* sr_rest_request sr_rest_thread* sr_rest_ready
@@ -59,8 +60,10 @@ set_input_delay  {*}$core_outside -min 0    $core_inputs
 set_output_delay {*}$core_outside -max 4000 $core_outputs
 set_output_delay {*}$core_outside -min 0    $core_outputs
 
-# AHB-Lite ports and the AHB reset
-set ahb_inputs  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_rst_n}]
+# AHB-Lite ports, the AHB reset and the scan input of chain 0, whose first
+# flops are clocked by ahb_clk
+set ahb_inputs  [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready ahb_rst_n
+                            scan_in[0]}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 set_input_delay  {*}$ahb_outside -max 4000 $ahb_inputs
 set_input_delay  {*}$ahb_outside -min 0    $ahb_inputs
