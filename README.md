@@ -71,11 +71,11 @@ detailed route at 8d8cb49 and its repair after routing at 869eab6.
 | Clock insertion delay at SS | at most 400 ps | 184.1 to 571.4 ps routed and extracted (missed); best of three attempts 302.4 to 411.7 ps | check-clock-tree on full-17 and probe cts-3 |
 | Flop-to-flop skew at SS | at most 50 ps | 374.7 ps with the reset synchroniser's intended lead, routed and extracted (missed); best of three attempts 90.6 ps | check-clock-tree on full-17 and probe cts-3 |
 | SRAM clock lead at FF | at least 50 ps | 55.2 to 80.4 ps on all 14 banks, routed and extracted; 51.2 to 76.9 ps on the tree's placement estimate; 46.8 ps on bank 7 and 48.4 ps on bank 11 (missed), 54.2 to 73.2 ps on the other 12, routed and extracted | check-clock-tree on full-17, on full-23's tree and on full-25 |
-| Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed); the same global route routed again with no router marker after nine passes, not judged by sign-off; no router marker after eight passes on the current flow in full-23, full-24 and full-25; sign-off's routing check passes on full-24's route | full-17; drt-17; full-23; full-24; full-25 |
+| Routing | no overflow, no DRC | global route without overflow; 1,082 router markers after four detailed route passes (missed); the same global route routed again with no router marker after nine passes, not judged by sign-off; no router marker after eight passes on the current flow in full-23, full-24 and full-25; sign-off's routing check fails on full-25's final database, 5 of 6 items, on the 15 nets that its repair after routing left without wires (missed) | full-17; drt-17; full-23; full-24; full-25 |
 | Static IR drop | 3% per rail | 2.66% on VDD, 2.46% on VSS, at the 48 bump points of each rail | signoff ir on full-17 |
 | Coverage | 90% of lines and branches | 100% of 948 lines and 418 branches | signoff, commit e6bf56d |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | signoff, commit e6bf56d |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the stale record row alone, OPEN without it; routing, drc, lvs, slack, clocks and electrical open, 22 checks pass; not signed off: equiv, rtl, gatesim, lvs, parasitics, slack and constrained fail, power and ir stop, electrical open on 6 slew pins, while drc, clocks, crossings, grid, placement, macros, corners, exceptions, sdc and the function checks pass | full-17, sign-off at commit e2e7260; routing passes on probe full-24r; full-25, sign-off at commit b24ae38 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the stale record row alone, OPEN without it; routing, drc, lvs, slack, clocks and electrical open, 22 checks pass; not signed off: equiv, rtl, gatesim, routing, lvs, parasitics, slack and constrained fail, power and ir stop, electrical open on 6 slew pins, while drc, clocks, crossings, grid, placement, macros, corners, exceptions, sdc and the function checks pass | full-17, sign-off at commit e2e7260; full-25, sign-off at commit b24ae38 |
 
 ## Status
 
@@ -216,7 +216,7 @@ the router's first pass to 22,082 markers at 30%, and it was stopped
 
 Open, each listed in `signoff/pending` with full-25's whole-run figures:
 equiv, rtl, gatesim, power and ir (the port register tap above a clock
-gate), lvs, parasitics and slack (the nets left without wires), constrained
+gate), routing, lvs, parasitics and slack (the nets left without wires), constrained
 (the shift resets) and electrical (6 slew pins). Their fixes are committed
 and were checked by probes and the early run, but no whole sign-off run
 has judged them yet. The clock tree misses its insertion delay and skew targets
