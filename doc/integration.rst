@@ -236,13 +236,16 @@ ahead on purpose.
 3.2 Port budgets and the mean arrival
 -------------------------------------
 
-Every port is registered next to its pins. The external delays of the
-constraints count from the mean clock arrival at the block's registers and
-not from the clock pin. Each SDC calls ``at_mean_arrival`` for each clock.
-Once the tree exists and the clocks are propagated, it returns the register
-whose clock pin lies nearest the mean arrival at every corner, and each input
-and output delay takes that register as its ``-reference_pin``. Before the
-tree exists the delays count from the ideal clock.
+Every data and handshake port is registered next to its pins. The nine
+handshake outputs of the core ports are driven from a register gated by the
+synchronized core reset (interface specification, section 1.1), so their
+budgets also cover the path from the core reset synchronizer. The external
+delays of the constraints count from the mean clock arrival at the block's
+registers and not from the clock pin. Each SDC calls ``at_mean_arrival`` for
+each clock. Once the tree exists and the clocks are propagated, it returns the
+register whose clock pin lies nearest the mean arrival at every corner, and
+each input and output delay takes that register as its ``-reference_pin``.
+Before the tree exists the delays count from the ideal clock.
 
 For the chip top this means that the neighbour's registers must see the
 clock at the same time as the block's mean register, so the top's tree must
@@ -269,9 +272,10 @@ following table. They are the same in both modes.
 
 The port budgets themselves, 500 ps on the parser ports, 625 ps on tile
 data, 680 ps on save and restore and 1.0 ns on AHB-Lite, are given in the
-Merula-EDEC specification, section 9.3. The test ports and ``core_rst_n``
-take 500 ps against ``core_clk`` in functional mode, and ``ahb_rst_n`` 500 ps
-against ``ahb_clk``.
+Merula-EDEC specification, section 9.3. In functional mode ``core_rst_n`` and
+the test ports take 500 ps against ``core_clk``, except ``scan_in[0]``, which
+takes 500 ps against ``ahb_clk`` as ``ahb_rst_n`` does, because chain 0
+begins with the ``ahb_clk`` flops (section 7.2).
 
 Sign-off holds the port registers of each clock within 5% of its period of
 the mean at every corner, 62.5 ps for ``core_clk``. The sign-off run of
@@ -285,9 +289,10 @@ within 4.0 ps of their mean.
 
 In scan shift mode both clocks run at 10 ns (100 MHz) from one tester edge
 and are timed as one synchronous pair with no exception between them
-(``constraints/edec_shift.sdc``). Every port, test ports and resets
-included, takes a 4.0 ns budget against its clock's mean arrival in that
-mode.
+(``constraints/edec_shift.sdc``). Every port but the two resets, which are
+held high, takes a 4.0 ns budget against its clock's mean arrival in that
+mode, ``scan_in[0]`` against ``ahb_clk``'s and the other seven scan inputs
+against ``core_clk``'s.
 
 
 4 Resets
@@ -299,8 +304,8 @@ mode.
 ``core_rst_n`` enters at x = 192.972 um and ``ahb_rst_n`` at x = 196.140 um
 on the south edge (run full-17). Both are active low, assert asynchronously
 and are released through a two-flop reset synchronizer in their own domain.
-In both modes their release is bounded by one core period (1.25 ns) from
-the pin, with no hold check. The top must release them clear of the
+In functional mode their release is bounded by one core period (1.25 ns)
+from the pin, with no hold check. The top must release them clear of the
 clock edge, as the interface specification, section 10.4, requires.
 
 4.2 What each reset does alone
@@ -333,8 +338,7 @@ for the chip top in the following table.
 
 The minimum counts the clock gate's latch, the synchronizers of the
 core-in-reset flag and of the handshakes, and a margin, in cycles of the
-slower functional clock. In scan shift mode ``scan_mode`` bypasses the
-synchronizers, and a reset needs only one cycle of each clock. After
+slower functional clock. In scan shift mode both resets are held high. After
 ``core_rst_n``, every thread starts again with a context command that
 carries restart and restore.
 

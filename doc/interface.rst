@@ -25,7 +25,10 @@ context set t. ``NUM_BANKS`` is a parameter of ``edec`` and
 
 The block has the ports in the following table. Every data and handshake
 input is registered next to its pins, and every output is driven from a
-register.
+register. The handshake outputs ``cmd0_ready``, ``cmd1_ready``,
+``td_tready``, ``td_space``, ``sym0_valid``, ``sym1_valid``,
+``sr_save_valid``, ``sr_rest_request`` and ``sr_rest_ready`` are driven from
+a register gated by the synchronized core reset (section 10.1).
 
 .. list-table::
    :header-rows: 1
@@ -150,7 +153,8 @@ register.
      - out
      - 1
      - core
-     - The block awaits restore beats for ``sr_rest_thread``
+     - A restore of the set of ``sr_rest_thread`` is in progress
+       (section 6.2)
    * - ``sr_rest_thread``
      - out
      - 2
@@ -234,8 +238,8 @@ register.
    * - ``scan_in``
      - in
      - 8
-     -
-     - Scan chain inputs
+     - core, bit 0 ahb
+     - Scan chain inputs (section 11)
    * - ``scan_out``
      - out
      - 8
@@ -290,7 +294,9 @@ following table.
      - Index of the CDF within its row, 0 to 4. Flags of a context command.
    * - 21:12
      - row
-     - CDF row within the thread's context set, 0 to ``SET_ROWS`` - 1
+     - CDF row within the thread's context set, 0 to ``SET_ROWS`` - 1, and
+       at most 1,023. Rows from 1,024 on, at 17 and 18 banks, are moved only
+       by save and restore.
    * - 11:0
      - reserved
      - Sent as zero and ignored by the block
@@ -342,10 +348,11 @@ are given in the following table.
 Every context command clears the thread's history, so the first symbol after
 it reads its row from the bank. The context command waits until every earlier
 command of its thread has left the lane and every write of the thread has been
-granted. The switch then takes place (section 6), and the lane returns one
-context-complete result word (section 3) when the save, the restore and the
-restart that it asked for are all complete. A context command with no flag set
-completes without moving data and still clears the history.
+granted. A save or restore then goes to the save/restore engine (section
+6.4), and the lane returns one context-complete result word (section 3) when
+the save, the restore and the restart that it asked for are all complete. A
+context command with no flag set completes without moving data and still
+clears the history.
 
 Restart discards the thread's tile data up to and including the ``td_tlast``
 beat of the current tile. If that beat has not arrived yet, the restart waits
@@ -388,7 +395,7 @@ results. The error also sets the sticky bit of its thread and code in the
      - slot out of range (section 4)
      - adaptive and fixed commands
    * - 3
-     - row at or above ``SET_ROWS``
+     - row at or above ``SET_ROWS`` (below 16 banks only)
      - adaptive and fixed commands
    * - 4
      - thread is stopped
@@ -502,12 +509,13 @@ no later than the edge after the decoder has used up the beat's bits or a
 restart has discarded the beat. The sideband and the ready are registered as
 follows.
 
-* ``td_space[t]`` is high in a cycle when the room of thread t after the
-  preceding edge is at least 5, counting a beat that ``td_tready`` may still
-  admit at the next edge as taken.
-* ``td_tready`` is high in a cycle when the room of every thread after the
-  preceding edge is at least 1, counted the same way, and the core logic is
-  out of reset.
+* ``td_space[t]`` is high in cycle m when at most three entries of thread t
+  are taken after edge m - 1. Edge m - 1 counts as taking a beat of thread t
+  whenever ``td_tready`` was high in cycle m - 1, and an entry freed at edge
+  m - 1 still counts as taken.
+* ``td_tready`` is high in cycle m when at most seven entries of every thread
+  are taken after edge m - 1, counted the same way, and the core logic is out
+  of reset.
 
 Because one ``td_tready`` serves all four FIFOs and a beat cannot be
 withdrawn, a beat for a full FIFO would hold back every thread. A source must
@@ -515,8 +523,8 @@ therefore present a beat for thread t at edge m only when ``td_space[t]`` was
 high in cycle m - d, where its lag d is at most 2. Each cycle of lag
 lets one more beat arrive after ``td_space[t]`` falls, so such a source leaves
 at least one beat of room in every FIFO and ``td_tready`` never falls for lack
-of room. With a lag of 3 the FIFO can fill, and ``td_tready`` then stays low
-until that thread uses up a beat.
+of room. With a lag of 3 a FIFO can reach seven beats, and ``td_tready`` is
+then low in every other cycle until that thread frees an entry.
 
 Commands and tile data of a thread that is switching are still taken, so a
 switch never blocks the tile-data input.
@@ -554,9 +562,11 @@ valid whenever ``sr_save_valid`` is high and is the same for every beat of
 one save.
 
 For a restore the block raises ``sr_rest_request`` with the thread in
-``sr_rest_thread``, and keeps both unchanged until the edge at which the last
-restore beat of that set is accepted. ``sr_rest_request`` falls in the
-following cycle. ``sr_rest_ready`` is low whenever ``sr_rest_request`` is low.
+``sr_rest_thread``, and keeps both unchanged through the edge at which the
+last restore beat of that set is accepted. ``sr_rest_request`` is still high,
+with ``sr_rest_ready`` low, in the cycle after that edge, and low from the
+next edge. The fabric starts a new set only after ``sr_rest_request`` has
+been low. ``sr_rest_ready`` is low whenever ``sr_rest_request`` is low.
 The fabric sends restore beats only for the thread named in
 ``sr_rest_thread``, and only while ``sr_rest_request`` is high.
 
@@ -576,15 +586,16 @@ beats before it takes save beats deadlocks.
 6.4 Order of switches
 ---------------------
 
-The save/restore engine serves one switch at a time. A lane passes a switch to
-the engine only when the thread is drained, which is when every earlier
-command of that thread has left the lane and all its writes have been granted.
-The engine serves switches in the order it accepts them, and when both lanes
-pass a switch in the same cycle lane 0 goes first. The order between switches
-of different threads is otherwise free, since it depends on how long each
-thread takes to drain. The fabric must identify every set by
-``sr_save_thread`` and ``sr_rest_thread``, and never by the order of the
-context commands.
+The save/restore engine serves one switch at a time. Only a context command
+with the save or restore flag goes to the engine. One without them never waits
+for it. A lane passes a switch to the engine only when the thread is drained,
+which is when every earlier command of that thread has left the lane and all
+its writes have been granted. The engine serves switches in the order it
+accepts them, and when both lanes pass a switch in the same cycle lane 0 goes
+first. The order between switches of different threads is otherwise free,
+since it depends on how long each thread takes to drain. The fabric must
+identify every set by ``sr_save_thread`` and ``sr_rest_thread``, and never by
+the order of the context commands.
 
 While a thread switches, the other threads keep decoding, and the engine uses
 only bank cycles that lane reads and writes leave free.
@@ -635,9 +646,11 @@ passes the registers in the following table.
      - Range, window and adapted row registers, after renormalization,
        refill and adaptation
    * - e + 8
-     - Result register driving ``symN_valid`` and ``symN_data``. Column
-       station write register when the write is granted at once.
+     - Result register driving ``symN_valid`` and ``symN_data``. Write head
+       register, when no older write of the thread waits.
    * - e + 9
+     - Column station write register, when the write is granted at once
+   * - e + 10
      - SRAM written
 
 The read latency from the read request register to the lane CDF register is
@@ -690,7 +703,8 @@ given in the following table.
    * - A lane read and a write on one bank at one edge
      - The read goes first. The write waits in its thread's write queue.
    * - Writes of several threads on one bank at one edge
-     - The oldest write goes first, and of equal age the lower thread.
+     - The write that has waited longest goes first, with waits counted up
+       to 7 cycles, and of equal counts the lower thread.
    * - The save/restore engine and lane requests on one bank
      - Lane reads first, then lane writes, then the engine's read, then the
        engine's write. The engine only slows down.
@@ -698,10 +712,13 @@ given in the following table.
      - Only one thread uses a set, so only the thread's own symbols meet on a
        row. Every command takes one history entry, and the history keeps the
        last four. A symbol whose row is in the history takes the newest such
-       entry and reads no bank. A read whose row matches a write of its own
-       thread still queued and older than the history waits until that write
-       is granted. Every symbol therefore sees its row exactly as the thread's
-       previous symbol on that row left it, and never a stale copy.
+       entry and reads no bank. A symbol whose row matches a write of its
+       own thread still queued and older than the history waits until the
+       cycle in which that write is granted, and can leave the queue at the
+       edge that ends that cycle. The write then reaches the SRAM one edge
+       before the symbol's read. Every symbol therefore sees its row exactly
+       as the thread's previous symbol on that row left it, and never a stale
+       copy.
    * - Symbols on different slots of one row
      - The whole row is forwarded and written, so every adaptation is kept.
    * - Literal, fixed and erroneous commands between symbols on one row
@@ -849,7 +866,7 @@ wrap.
      - RO
      - core
      - 0x00000000
-     - Cycles in which a switch waited for the busy engine
+     - Cycles in which a switch with save or restore waited for the engine
 
 Every other address in 0x000 to 0xFFC is unmapped.
 
@@ -927,12 +944,13 @@ following are the effects at the ports and registers.
 
 * Every thread is stopped, its queue and history are empty, and its FIFO is
   emptied. Accepted commands, tile data and results in flight are lost.
-* ``cmd0_ready``, ``cmd1_ready``, ``td_tready``, ``sr_rest_ready`` and
-  ``td_space`` are low, so no transfer is taken.
-* ``sym0_valid``, ``sym1_valid``, ``sr_save_valid`` and ``sr_rest_request``
-  are low. A result or save beat offered when the reset asserts is withdrawn
-  without a transfer, and a save or restore in progress is abandoned. The
-  fabric discards a partial set.
+* From the moment ``core_rst_n`` falls, ``cmd0_ready``, ``cmd1_ready``,
+  ``td_tready``, ``sr_rest_ready`` and ``td_space`` are low, so no transfer
+  is taken.
+* From the same moment ``sym0_valid``, ``sym1_valid``, ``sr_save_valid`` and
+  ``sr_rest_request`` are low. A result or save beat offered when the reset
+  asserts is withdrawn without a transfer, and a save or restore in progress
+  is abandoned. The fabric discards a partial set.
 * The bank arbiter, the stations and the save/restore engine return to idle.
   The contents of the SRAM banks are kept but no longer describe a tile in
   progress.
@@ -1025,9 +1043,7 @@ functional mode.
      - 16
 
 Both resets must therefore be held low for at least 16 ``ahb_clk`` cycles
-(32 ns) in functional mode. In scan shift mode ``scan_mode`` bypasses the
-reset synchronizers and the length has no minimum beyond one cycle of each
-clock.
+(32 ns) in functional mode. In scan shift mode both resets are held high.
 
 
 11 Test ports
@@ -1043,7 +1059,10 @@ and ``scan_out`` is tied low.
 Every scan flop has only an inverting output, so each chain inverts its data
 once per flop. Chain 0 holds the ``ahb_clk`` flops first and the ``core_clk``
 flops after them, with a lockup latch clocked by ``ahb_clk`` between the two
-groups, so both trees may arrive in either order during shift.
+groups, so both trees may arrive in either order during shift. Because chain
+0 begins with the ``ahb_clk`` flops, ``scan_in[0]`` is timed against
+``ahb_clk`` and the other seven scan inputs against ``core_clk``, in both
+modes.
 
 
 12 Integration

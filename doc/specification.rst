@@ -791,12 +791,17 @@ are driven from a few microns away.
 
 Each thread has its own write port into the crossbar. A queue of up to six row
 slots feeds a one-row head register, so the wires to the far column stations
-start at flops and not at the six-slot select. A slot stays pending, and
-blocks a read of its row, until its head write is granted. A lane can
-therefore commit two writes a cycle against its demand of one. With one
-write port per lane, reads and the other lane's writes would refuse about 15%
-of the writes (estimate) and the backlog would grow until the hold rule held
-back reads. A fixed symbol or a literal makes no write.
+start at flops and not at the six-slot select. A lane can therefore commit
+two writes a cycle against its demand of one. With one write port per lane,
+reads and the other lane's writes would refuse about 15% of the writes
+(estimate) and the backlog would grow until the hold rule held back reads. A
+fixed symbol or a literal makes no write.
+
+Every symbol takes the next row slot of its thread in turn, and waits at
+dequeue while that slot holds a write that is not granted. A slot holds its
+write from edge 7 of its symbol until the edge that ends the cycle in which
+the write is granted at the head. In that cycle the slot holds back no symbol
+on its row (section 4.3), and the next symbol can already take it.
 
 The SRAM's 50 ps hold requirement is met by clocking each SRAM ahead of its
 station's registers, which saves the four thousand or so delay cells that hold
@@ -834,8 +839,9 @@ Each bank grants one access a cycle, in this order of priority:
 1. Lane reads, because a lost read costs its thread a symbol slot. When both
    lanes read one bank, a toggle of that bank gives the grant to the lane that
    lost the last contest there, and lane 0 wins the first after reset.
-2. Thread writes, oldest first. Each write request carries a 3-bit saturating
-   wait count, and of equal counts the lower thread wins.
+2. Thread writes, the longest waiting first. Each write request carries a
+   3-bit saturating wait count, so waits are counted up to 7 cycles, and of
+   equal counts the lower thread wins.
 3. The engine's read.
 4. The engine's write.
 
@@ -910,11 +916,13 @@ read. Depth four covers a write granted at once, which leaves the bank stale
 for the next three symbols, and a write that waits one cycle, which leaves it
 stale for four.
 
-A read whose row matches a write of its own thread that is still queued and
-older than the history waits until that write is granted. A longer wait at the
-arbiter can therefore slow a thread but never let it read stale data. The case
-needs a same-row symbol five or more commands later and a write delayed two
-cycles or more, so it is rare.
+A symbol whose row matches a write of its own thread that is still queued
+and older than the history waits until the cycle in which that write is
+granted, and can leave the queue at the edge that ends that cycle, because
+the write reaches the SRAM one edge before the symbol's read. A longer wait at
+the arbiter can therefore slow a thread but never let it read stale data. The
+case needs a same-row symbol five or more commands later and a write delayed
+two cycles or more, so it is rare.
 
 A context command clears the thread's history, so the first symbol of a tile
 always reads the bank and never takes the old tile's row.
@@ -940,20 +948,20 @@ no bit of a later beat until the restart.
 A tile ends with a context command whose flags ask for a save of the thread's
 set, a restore, a restart on the next tile, or any mix of these. The lane
 holds the context command until the thread is drained, with no symbol of the
-thread in flight and all its writes granted, and then passes the switch to the
-save/restore engine. The engine serves one switch at a time in the order it
-accepts them, lane 0 first in a tie, and tags every save beat and restore
-request with the thread. For a switch with both save and restore, the engine
-writes restore row r only after its save read of row r has been granted.
-While a thread switches, only its decode state is clock gated. Its command
-queue and bit FIFO keep taking commands and tile data, and the other thread of
-the lane runs on. When the switch is complete and a restart has discarded
-the old tile up to its ``td_tlast`` beat, the lane returns one
+thread in flight and all its writes granted, and then passes a switch with
+save or restore to the save/restore engine. The engine serves one switch at a
+time in the order it accepts them, lane 0 first in a tie, and tags every save
+beat and restore request with the thread. For a switch with both save and
+restore, the engine writes restore row r only after its save read of row r has
+been granted. While a thread switches, only its decode state is clock gated.
+Its command queue and bit FIFO keep taking commands and tile data, and the
+other thread of the lane runs on. When the switch is complete and a restart
+has discarded the old tile up to its ``td_tlast`` beat, the lane returns one
 context-complete word. The word does not wait for the next tile's data. The
 decoder is initialized from the new tile (section 5.1) once the discard has
-ended and the thread's bit FIFO reports its bits ready, which can be after
-the word. The thread's next symbol or literal waits for that initialization
-as any decode waits for its bits.
+ended and the thread's bit FIFO reports its bits ready, which can be after the
+word. The thread's next symbol or literal waits for that initialization as any
+decode waits for its bits.
 
 The lane keeps the context command at the head of the thread's queue until
 the switch is complete and only then takes it into the pipeline, so the
@@ -1300,7 +1308,9 @@ the cells. Long paths are fixed in the RTL before RTL freeze.
 9.3 Port budgets
 ----------------
 
-Every port is registered next to its pins. Port budgets count from the mean
+Every data and handshake port is registered next to its pins, and the
+handshake outputs are gated after their register by the synchronized core
+reset (interface specification, section 1.1). Port budgets count from the mean
 clock arrival at the registers, so the insertion delay cancels, and what they
 need of the tree is port registers near that mean. The budgets are given in
 the following table.
