@@ -103,9 +103,20 @@ module edec_tile_input
     end
   end
 
-  // The synchronized reset asserts between edges, so the ports are gated by
-  // it and no beat is taken at the first edge of a reset.
-  assign td_tready = tready_reg && !reset;
-  assign td_space  = space_reg & {NUM_THREADS{!reset}};
+  // The synchronized reset asserts between edges, so the ports are gated by a
+  // register that the reset clears at once, and no beat is taken at the first
+  // edge of a reset.
+  logic port_enable;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      port_enable <= 1'b0;
+    end else begin
+      port_enable <= 1'b1;
+    end
+  end
+
+  assign td_tready = tready_reg && port_enable;
+  assign td_space  = space_reg & {NUM_THREADS{port_enable}};
 
 endmodule

@@ -182,8 +182,19 @@ module edec_lane_command_queue
     end
   end
 
-  // The synchronized reset asserts between edges, so the port is gated by it
-  // and no command is taken at the first edge of a reset.
-  assign cmd_ready = ready_reg && !reset;
+  // The synchronized reset asserts between edges, so the port is gated by a
+  // register that the reset clears at once, and no command is taken at the
+  // first edge of a reset.
+  logic port_enable;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      port_enable <= 1'b0;
+    end else begin
+      port_enable <= 1'b1;
+    end
+  end
+
+  assign cmd_ready = ready_reg && port_enable;
 
 endmodule

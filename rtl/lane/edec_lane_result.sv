@@ -102,8 +102,19 @@ module edec_lane_result (
     end
   end
 
-  // The synchronized reset asserts between edges, so the port is gated by it
-  // and a result offered when it asserts is withdrawn at once.
-  assign sym_valid = valid_reg && !reset;
+  // The synchronized reset asserts between edges, so the port is gated by a
+  // register that the reset clears at once, and a result offered when it
+  // asserts is withdrawn at once.
+  logic port_enable;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      port_enable <= 1'b0;
+    end else begin
+      port_enable <= 1'b1;
+    end
+  end
+
+  assign sym_valid = valid_reg && port_enable;
 
 endmodule

@@ -420,11 +420,22 @@ module edec_save_restore
   // --------------------------------------------------------------------------
   // Handshake ports
   // --------------------------------------------------------------------------
-  // The synchronized reset asserts between edges, so these ports are gated by
-  // it and no beat changes hands at the first edge of a reset.
-  assign sr_save_valid   = save_valid_reg   && !reset;
-  assign sr_rest_request = rest_request_reg && !reset;
-  assign sr_rest_ready   = rest_ready_reg   && !reset;
+  // The synchronized reset asserts between edges, so these ports are gated
+  // by a register that the reset clears at once, and no beat changes hands
+  // at the first edge of a reset.
+  logic port_enable;
+
+  always_ff @(posedge clock or posedge reset) begin
+    if (reset) begin
+      port_enable <= 1'b0;
+    end else begin
+      port_enable <= 1'b1;
+    end
+  end
+
+  assign sr_save_valid   = save_valid_reg   && port_enable;
+  assign sr_rest_request = rest_request_reg && port_enable;
+  assign sr_rest_ready   = rest_ready_reg   && port_enable;
 
   // --------------------------------------------------------------------------
   // Checks
