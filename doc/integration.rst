@@ -237,9 +237,11 @@ ahead on purpose.
 -------------------------------------
 
 Every data and handshake port is registered next to its pins. The nine
-handshake outputs of the core ports are driven from a register gated by the
-synchronized core reset (interface specification, section 1.1), so their
-budgets also cover the path from the core reset synchronizer. The external
+handshake outputs of the core ports are their register ANDed with the port
+enable, a third stage of the core reset synchronizer that ``core_rst_n``
+clears asynchronously (interface specification, section 1.1). The port
+enable is a port register of both the east and the west windows, and its
+clear from ``core_rst_n`` is bounded as the synchronizer's (section 4.1). The external
 delays of the constraints count from the mean clock arrival at the block's
 registers and not from the clock pin. Each SDC calls ``at_mean_arrival`` for
 each clock. Once the tree exists and the clocks are propagated, it returns the

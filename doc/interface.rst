@@ -27,8 +27,11 @@ The block has the ports in the following table. Every data and handshake
 input is registered next to its pins, and every output is driven from a
 register. The handshake outputs ``cmd0_ready``, ``cmd1_ready``,
 ``td_tready``, ``td_space``, ``sym0_valid``, ``sym1_valid``,
-``sr_save_valid``, ``sr_rest_request`` and ``sr_rest_ready`` are driven from
-a register gated by the synchronized core reset (section 10.1).
+``sr_save_valid``, ``sr_rest_request`` and ``sr_rest_ready`` are each their
+register ANDed with the port enable, a third stage of the core reset
+synchronizer. ``core_rst_n`` clears the port enable asynchronously, and it
+rises at the first ``core_clk`` edge after the synchronized reset releases
+(section 10.1).
 
 .. list-table::
    :header-rows: 1

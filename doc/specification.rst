@@ -1130,11 +1130,15 @@ and one gated edge.
 Every flop has a synchronous reset from its domain's reset synchronizer,
 because no ASAP7 scan flop has an asynchronous reset. The exceptions are the
 synchronizers' own flops and the address and data flops of the handshakes
-between the domains. The handshake data flops are loaded only while both ends
-of the handshake are idle, so a reset of one domain can never change data that
-the other domain is capturing. What each reset does alone, its minimum length
-and the first transfers after it are given in the interface specification,
-section 10.
+between the domains. The core reset synchronizer has a third stage, the port
+enable, which gates the handshake outputs of the core ports. ``core_rst_n``
+clears it asynchronously, so those outputs fall as the reset asserts and no
+port takes a transfer at the first edge of a reset. The flops with an
+asynchronous reset are left out of the scan chains. The handshake data flops
+are loaded only while both ends of the handshake are idle, so a reset of one
+domain can never change data that the other domain is capturing. What each
+reset does alone, its minimum length and the first transfers after it are
+given in the interface specification, section 10.
 
 7.4 Clock crossings
 -------------------
@@ -1309,8 +1313,8 @@ the cells. Long paths are fixed in the RTL before RTL freeze.
 ----------------
 
 Every data and handshake port is registered next to its pins, and the
-handshake outputs are gated after their register by the synchronized core
-reset (interface specification, section 1.1). Port budgets count from the mean
+handshake outputs are gated after their register by the port enable of the
+core reset synchronizer (section 7.3, interface specification, section 1.1). Port budgets count from the mean
 clock arrival at the registers, so the insertion delay cancels, and what they
 need of the tree is port registers near that mean. The budgets are given in
 the following table.

@@ -72,20 +72,26 @@ module edec
   logic ahb_reset_n;
   logic core_reset;
   logic ahb_reset;
+  logic core_port_enable;
 
   edec_reset_sync u_core_reset_sync (
     .clock         (core_clk),
     .reset_n_async (core_rst_n),
     .scan_mode     (scan_mode),
-    .reset_n       (core_reset_n)
+    .reset_n       (core_reset_n),
+    .port_enable   (core_port_enable)
   );
 
+  // The AHB ports need no port enable
+  /* verilator lint_off PINCONNECTEMPTY */
   edec_reset_sync u_ahb_reset_sync (
     .clock         (ahb_clk),
     .reset_n_async (ahb_rst_n),
     .scan_mode     (scan_mode),
-    .reset_n       (ahb_reset_n)
+    .reset_n       (ahb_reset_n),
+    .port_enable   ()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   assign core_reset = !core_reset_n;
   assign ahb_reset  = !ahb_reset_n;
@@ -162,6 +168,7 @@ module edec
     ) u_lane (
       .clock                 (core_clk),
       .reset                 (core_reset),
+      .port_enable           (core_port_enable),
       .scan_en               (scan_en),
       .cmd_valid             (cmd_valid[l]),
       .cmd_ready             (cmd_ready[l]),
@@ -207,6 +214,7 @@ module edec
   edec_tile_input u_tile_input (
     .clock             (core_clk),
     .reset             (core_reset),
+    .port_enable       (core_port_enable),
     .scan_enable       (scan_en),
     .td_tvalid         (td_tvalid),
     .td_tready         (td_tready),
@@ -320,6 +328,7 @@ module edec
   ) u_save_restore (
     .clock                 (core_clk),
     .reset                 (core_reset),
+    .port_enable           (core_port_enable),
     .scan_enable           (scan_en),
     .switch_request_valid  (switch_request_valid),
     .switch_request_thread (switch_request_thread),

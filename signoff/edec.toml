@@ -63,9 +63,9 @@ reason = "lockup latch of scan chain 0 between the last ahb_clk flop and the fir
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset_sync.reset_stage1_reg", "u_core_reset_sync.reset_stage2_reg"]
+to     = ["u_core_reset_sync.reset_stage1_reg", "u_core_reset_sync.reset_stage2_reg", "u_core_reset_sync.port_enable_reg"]
 modes  = ["func"]
-reason = "core reset asserts asynchronously and releases through its two-flop reset synchronizer"
+reason = "core reset asserts asynchronously and releases through its two-flop reset synchronizer, whose third stage is the port enable of the handshake outputs"
 
 [[crossing]]
 scheme = "reset"

@@ -8,6 +8,7 @@ module edec_tile_input
 (
   input  logic                         clock,
   input  logic                         reset,
+  input  logic                         port_enable,
   input  logic                         scan_enable,
 
   input  logic                         td_tvalid,
@@ -103,19 +104,7 @@ module edec_tile_input
     end
   end
 
-  // The synchronized reset asserts between edges, so the ports are gated by a
-  // register that the reset clears at once, and no beat is taken at the first
-  // edge of a reset.
-  logic port_enable;
-
-  always_ff @(posedge clock or posedge reset) begin
-    if (reset) begin
-      port_enable <= 1'b0;
-    end else begin
-      port_enable <= 1'b1;
-    end
-  end
-
+  // Gated by the core port enable, which falls as core_rst_n asserts
   assign td_tready = tready_reg && port_enable;
   assign td_space  = space_reg & {NUM_THREADS{port_enable}};
 

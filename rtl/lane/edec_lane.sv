@@ -11,6 +11,7 @@ module edec_lane
 ) (
   input  logic                          clock,
   input  logic                          reset,
+  input  logic                          port_enable,
   input  logic                          scan_en,
 
   input  logic                          cmd_valid,
@@ -98,6 +99,7 @@ module edec_lane
   ) command_queue (
     .clock        (clock),
     .reset        (reset),
+    .port_enable  (port_enable),
     .cmd_valid    (cmd_valid),
     .cmd_ready    (cmd_ready),
     .cmd_data     (cmd_data),
@@ -566,6 +568,7 @@ module edec_lane
   edec_lane_result result (
     .clock           (clock),
     .reset           (reset),
+    .port_enable     (port_enable),
     .reserve         (take),
     .space_available (space_available),
     .result_valid    (result_valid),

@@ -11,6 +11,7 @@ module edec_lane_command_queue
 ) (
   input  logic                           clock,
   input  logic                           reset,
+  input  logic                           port_enable,
 
   input  logic                           cmd_valid,
   output logic                           cmd_ready,
@@ -182,19 +183,7 @@ module edec_lane_command_queue
     end
   end
 
-  // The synchronized reset asserts between edges, so the port is gated by a
-  // register that the reset clears at once, and no command is taken at the
-  // first edge of a reset.
-  logic port_enable;
-
-  always_ff @(posedge clock or posedge reset) begin
-    if (reset) begin
-      port_enable <= 1'b0;
-    end else begin
-      port_enable <= 1'b1;
-    end
-  end
-
+  // Gated by the core port enable, which falls as core_rst_n asserts
   assign cmd_ready = ready_reg && port_enable;
 
 endmodule

@@ -6,6 +6,7 @@
 module edec_lane_result (
   input  logic        clock,
   input  logic        reset,
+  input  logic        port_enable,
 
   input  logic        reserve,
   output logic        space_available,
@@ -102,19 +103,7 @@ module edec_lane_result (
     end
   end
 
-  // The synchronized reset asserts between edges, so the port is gated by a
-  // register that the reset clears at once, and a result offered when it
-  // asserts is withdrawn at once.
-  logic port_enable;
-
-  always_ff @(posedge clock or posedge reset) begin
-    if (reset) begin
-      port_enable <= 1'b0;
-    end else begin
-      port_enable <= 1'b1;
-    end
-  end
-
+  // Gated by the core port enable, which falls as core_rst_n asserts
   assign sym_valid = valid_reg && port_enable;
 
 endmodule

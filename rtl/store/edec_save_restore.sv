@@ -11,6 +11,7 @@ module edec_save_restore
 ) (
   input  logic                                  clock,
   input  logic                                  reset,
+  input  logic                                  port_enable,
   input  logic                                  scan_enable,
 
   input  logic [NUM_LANES-1:0]                  switch_request_valid,
@@ -420,19 +421,7 @@ module edec_save_restore
   // --------------------------------------------------------------------------
   // Handshake ports
   // --------------------------------------------------------------------------
-  // The synchronized reset asserts between edges, so these ports are gated
-  // by a register that the reset clears at once, and no beat changes hands
-  // at the first edge of a reset.
-  logic port_enable;
-
-  always_ff @(posedge clock or posedge reset) begin
-    if (reset) begin
-      port_enable <= 1'b0;
-    end else begin
-      port_enable <= 1'b1;
-    end
-  end
-
+  // Gated by the core port enable, which falls as core_rst_n asserts
   assign sr_save_valid   = save_valid_reg   && port_enable;
   assign sr_rest_request = rest_request_reg && port_enable;
   assign sr_rest_ready   = rest_ready_reg   && port_enable;
