@@ -73,7 +73,9 @@ The runs and what each checks are given in the following table.
        queued symbols, checking ``sr_save_thread`` and ``sr_rest_thread``.
        ``sr_save_ready`` held low while restore beats are offered. The next
        tile's beats queued before the context command. A tile-data source
-       with a lag of two cycles.
+       with a lag of two cycles. A write refused once by a read of its bank,
+       with the same row read five commands later and every result timed to
+       the cycle (section 1.8).
      - Results of each thread in the stall window
    * - resets
      - Each domain's reset alone in mid-traffic, and both together, at the
@@ -83,7 +85,9 @@ The runs and what each checks are given in the following table.
        reset during a core-side write and a core reset during a core-side
        read, in each cycle of the handshake. Results, saved sets and register
        values after each reset. Every counter after the power-on reset and
-       before any traffic.
+       before any traffic. A core reset 300 ps before an edge at which every
+       port offers a transfer, during a restore, during a save and with four
+       threads decoding (section 1.9).
      -
    * - errors
      - Every error code on adaptive, fixed and literal commands, the lowest
@@ -221,17 +225,10 @@ or a restart after one literal of the held tile) passed in seeds 1 and 2.
 1.6 Surviving mutants
 ---------------------
 
-``signoff`` draws 30 mutants over all modules and 20 in control logic. Four
-of them survived at commit a2f7ebe, where the restart run joined the list.
-Mutants 17, 28, 94 and 99 were proved equivalent and replaced. Mutant 17 had
-survived at commit 991852d, where no proof finished on the flat block, and
-its replacement 31 survived. Mutants 98, 103 and 110 are the survivors 97,
-102 and 109 of that commit under new numbers. At commit 96328c7 the proof of
-mutant 17 ran out of its time, after 33 s against 11 s at commit a2f7ebe, so
-17 survived in place of 31. With the switch state run in the list (commit
-e6bf56d) ``signoff`` set mutant 103 aside by its rule on RAM pins and drew
-another, and 17, 98 and 110 survive. Each survivor changes no result or transfer at
-any port, for the reasons in the following table, so no test can catch it.
+``signoff`` draws 30 mutants over all modules and 20 in control logic. On
+the RTL of commit 8961d01 with the tests of sections 1.8 and 1.9 it catches
+29 of 30 and 17 of 20, and mutants 17, 98, 103 and 110 survive. Each survivor changes no result or transfer at any port,
+for the reasons in the following table, so no test can catch it.
 
 .. list-table::
    :header-rows: 1
@@ -245,15 +242,6 @@ any port, for the reasons in the following table, so no test can catch it.
      - Reader 2 is the save/restore engine. Its row buffer takes the bit
        during the reset, but ``sr_save_data`` loads a row only after a
        granted save read has written it, so the bit never reaches a beat.
-   * - 31
-     - Reset of ``stage_kind[3]`` in lane 1 lost (the reset writes stage 2
-       in its place)
-     - Every use of a stage's kind is qualified by its ``stage_valid``, which
-       keeps its reset, except the result word. A power-up kind in stage 3
-       passes down the pipeline as a bubble and can reach ``sym1_data`` only
-       in a cycle after the core reset in which ``sym1_valid`` is low, when
-       no transfer takes place (interface specification, section 1.2). From
-       a zero power-up state nothing changes.
    * - 98
      - Reset of ``queue_bank`` in lane 0's command queue lost
      - An entry is read at the head only while the queue holds it, after the
@@ -504,6 +492,146 @@ so the run takes the place of the fourth seed of the hazards run once the
 RTL of commit 96328c7 is in. That seed still passes outside the list.
 
 
+1.8 Hold rule against a late write
+----------------------------------
+
+The Merula-EDEC specification, section 4.3, keeps four history entries, which
+covers a write granted at once and a write that waits one cycle. A symbol
+whose row is older than the history waits until the write of that row is
+granted (interface specification, section 8). When the grant comes in the
+cycle in which the symbol leaves the queue, the write reaches the SRAM before
+the symbol's read, so the symbol must not wait. The hazards run ends with a
+test of that case on thread 1, after a context command with restore and
+restart, and with no other traffic but one read of thread 3 in the second
+variant. Its commands are given in the following table, where c is the accept
+edge of S0 and bank b is drawn from the seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 38 28
+
+   * - Command
+     - Mode
+     - Row
+     - Accepted at edge
+   * - S0
+     - adaptive
+     - Row A of bank b
+     - c
+   * - S1
+     - fixed
+     - A row of bank b + 1
+     - c + 2
+   * - S2, S3
+     - literal
+     -
+     - c + 4, c + 6
+   * - S4
+     - fixed
+     - Row B of bank b, or a row of bank b + 2 in the second variant
+     - c + 8
+   * - S5
+     - fixed
+     - Row A
+     - c + 10
+   * - S6
+     - adaptive
+     - Row A
+     - c + 12
+   * - S7 to S9
+     - literal
+     -
+     - c + 14 to c + 18
+
+Each command leaves the queue two cycles after the one before. S0 leaves it
+at edge e = c + 2 + w, and its write first asks for bank b in the cycle in
+which a read loaded at e + 8 is arbitrated. In the first variant that read is
+S4 on row B, and S0 meets its thread's phase (w = 0). In the second it is a fixed symbol of thread 3 on
+bank b, accepted at c + 8 on lane 1, and S0 waits one cycle for its phase
+(w = 1). The write is refused once and granted in the cycle in which S5
+leaves the queue. The bench checks that every command was accepted at its
+planned edge and that every result, thread 3's included, is presented at
+c + 10 + w of its own command with ``symN_ready`` high (interface
+specification, section 7.3). It checks each result against its own model,
+then saves the set and compares every row. ``WRITE_REFUSED1`` must read 1,
+and the other refusal counters 0, which shows that the stimulus made the
+refusal.
+
+On the RTL of commit 5b061d8 the test fails in all three seeds of the run,
+and the refusal counters read as expected. S5 is held two cycles and every
+later result of the thread comes two cycles late, as in the following lines
+of seed 1.
+
+.. code-block:: text
+
+   MISMATCH hold rule, write refused by S4 on row B: thread 1 command S5
+   accepted at edge 58748 presented its result at edge 58760, c + 10 + w
+   gives 58758
+   MISMATCH hold rule, write refused by a read of thread 3: thread 1
+   command S5 accepted at edge 62763 presented its result at edge 62776,
+   c + 10 + w gives 62774
+
+From commit fb90118 on the test passes in all three seeds, with S5 at
+c + 10 + w. The RTL of commit fb90118 passes it and fails the test of
+section 1.9, so each test sees its own fault. The test alone, run at 18
+banks from a scratch copy of the bench and the RTL outside the signoff list,
+failed on the RTL of commit 5b061d8 and passed at commit 6f9c9fa in seeds 1
+to 3. It takes about 8,000 core cycles, and the hazards run now ends at about
+81 us against 71 us before. The test does not reach the other effect of the
+same fault, in which a row slot whose write was granted in the cycle of its
+reuse held back the next symbol with a row.
+
+1.9 Core reset before an edge
+-----------------------------
+
+The synchronized core reset asserts with ``core_rst_n``, so every ready and
+valid output must fall at once and no transfer may complete at the next edge
+(interface specification, sections 1.2 and 10.1). The resets run ends with
+three core resets, each from a fresh start of all four threads. The bench
+holds results at both ports and searches for a falling edge of ``core_clk``
+after which both command ports, the tile-data input and both result ports
+would transfer at the next rising edge E. It then raises ``sym0_ready`` and
+``sym1_ready`` for E and drops ``core_rst_n`` 300 ps before E. The outputs
+are checked 50 ps after the fall and 10 ps before E, and no valid and ready
+pair may be high at E. The three shapes are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Shape
+     - Further transfer offered at E
+   * - Restore in progress
+     - A restore beat, with ``sr_rest_request`` and ``sr_rest_ready`` high
+   * - Save in progress
+     - A save beat, with ``sr_save_ready`` high
+   * - Four threads decoding
+     - None, every thread has completed its first context command
+
+Every run also checks the nine outputs 50 ps after each fall of
+``core_rst_n``, the power-on reset included. Before this check the bench
+looked at the outputs only from the second core edge of a reset.
+
+On the RTL of commit 5b061d8 every seed of the resets run fails, first at
+the power-on reset from a random start in seeds 1 and 2 and at the core reset
+in mid-traffic in seed 3. Each shape gives lines like the following, from
+seed 1.
+
+.. code-block:: text
+
+   MISMATCH core reset before edge 73947, save in progress: still high at
+   the edge: cmd0_ready cmd1_ready td_tready td_space=0011 sym0_valid
+   sym1_valid sr_save_valid
+   MISMATCH core reset before edge 73947, save in progress: transfers
+   complete at the edge with the core in reset: cmd0 cmd1 sym0 sym1 td
+   sr_save
+
+At commit 8961d01, where a third stage of the core reset synchronizer gates
+the outputs, the three shapes pass in every seed. The three resets and their
+fresh starts take about 23,000 core cycles a seed, and the resets run ends at
+about 105 us against 76 us without them.
+
+
 2 Project scripts
 =================
 
@@ -733,6 +861,19 @@ run, and the runs are recorded in the run table.
        by ``signoff``'s rule on RAM pins and redrawn.
      - signoff mutants and coverage (3 jobs) on the list of this section
        over the RTL of commit 96328c7
+   * - Hold rule and core reset tests
+     - Fail on the RTL of commit 5b061d8, in the three hazards runs and the
+       three resets runs, and the bench passes 10 of 16 items. Pass on the
+       RTL of commit 6f9c9fa, 16 of 16 items (sections 1.8 and 1.9).
+     - signoff bench (6 jobs) on each RTL
+   * - Testbench, coverage and mutants with the port enable
+     - Bench 16 of 16 items pass. The workload gives 1.871 symbols a cycle
+       and the latency run 5 cycles on every bank with a spread of 0.
+       Coverage 100% of 954 lines and 422 branches. Mutants 29 of 30 and 17
+       of 20, survivors 17, 98, 103 and 110 (section 1.6). The bench also
+       passes on the RTL as Yosys reads it.
+     - signoff run of lock, design, bench, mutants and coverage (8 jobs) at
+       commit 8961d01 with the tests of sections 1.8 and 1.9
 
 The own checks of run full-17's routed netlist are recorded in
 runs/signoff-run.rst.

@@ -339,6 +339,8 @@ module edec_tb;
       return 0;
     if (head.parity >= 0 && (next_edge % 2) != head.parity)
       return 0;
+    if (head.planned_edge >= 0 && next_edge < head.planned_edge)
+      return 0;
     return 1;
   endfunction
 
@@ -391,8 +393,8 @@ module edec_tb;
         if (offered) begin
           turn    = (thread % 2) ^ 1;
           command = streams[thread].commands[0];
-          // A probe goes out only when the port takes it at once
-          if (command.parity >= 0 && !cmd_ready[lane])
+          // A probe or a planned command goes out only when the port takes it at once
+          if ((command.parity >= 0 || command.planned_edge >= 0) && !cmd_ready[lane])
             offered = 0;
         end
       end
@@ -884,6 +886,46 @@ module edec_tb;
         fail($sformatf("core in reset but an output offers a transfer (sym %b, save %b, restore request %b)",
                        sym_valid, sr_save_valid, sr_rest_request));
     end
+  end
+
+  // Handshake outputs now high, and transfers that an edge now would complete
+  function automatic string high_handshake_outputs();
+    string names;
+    names = "";
+    if (cmd_ready[0])    names = {names, " cmd0_ready"};
+    if (cmd_ready[1])    names = {names, " cmd1_ready"};
+    if (td_tready)       names = {names, " td_tready"};
+    if (td_space != 0)   names = {names, $sformatf(" td_space=%b", td_space)};
+    if (sym_valid[0])    names = {names, " sym0_valid"};
+    if (sym_valid[1])    names = {names, " sym1_valid"};
+    if (sr_save_valid)   names = {names, " sr_save_valid"};
+    if (sr_rest_request) names = {names, " sr_rest_request"};
+    if (sr_rest_ready)   names = {names, " sr_rest_ready"};
+    return names;
+  endfunction
+
+  function automatic string completing_transfers();
+    string names;
+    names = "";
+    if (cmd_valid[0] && cmd_ready[0])   names = {names, " cmd0"};
+    if (cmd_valid[1] && cmd_ready[1])   names = {names, " cmd1"};
+    if (sym_valid[0] && sym_ready[0])   names = {names, " sym0"};
+    if (sym_valid[1] && sym_ready[1])   names = {names, " sym1"};
+    if (td_tvalid && td_tready)         names = {names, " td"};
+    if (sr_save_valid && sr_save_ready) names = {names, " sr_save"};
+    if (sr_rest_valid && sr_rest_ready) names = {names, " sr_rest"};
+    return names;
+  endfunction
+
+  // Every handshake output falls with core_rst_n and does not wait for the
+  // next core edge, which would still complete a transfer (interface
+  // specification, section 10.1).
+  always @(negedge core_rst_n) begin
+    string still_high;
+    #0.05;
+    still_high = high_handshake_outputs();
+    if (check_core_reset && !core_rst_n && still_high != "")
+      fail($sformatf("still high 50 ps after core_rst_n fell:%s", still_high));
   end
 
   // The AHB outputs are registers with a synchronous reset from a
@@ -1592,6 +1634,151 @@ module edec_tb;
     tile_gap_percent     = saved_tile_gap;
   endtask
 
+  // ==========================================================================
+  // Hold rule against a write granted one cycle late
+  // ==========================================================================
+  // Thread 1 sends S0 adaptive on row A of bank b, S1 fixed on another bank,
+  // two literals, S4 fixed, S5 fixed on row A, then S6 adaptive on row A and
+  // three literals, one command leaving the queue every two cycles. S0
+  // leaves it at edge e, and its write first asks for bank b in the cycle in
+  // which a read of bank b loaded at e + 8 is arbitrated. That read is S4 on
+  // row B of bank b, or one of thread 3 on lane 1 while S4 reads another
+  // bank. The write loses once and is granted in the cycle in which S5
+  // leaves the queue. Row A is no longer in the history then, but the write
+  // reaches the SRAM before S5's read, so S5 must not be held, and every
+  // result must come at c + 10 + w (interface specification, sections 7.2,
+  // 7.3 and 8).
+  localparam longint NEVER        = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam int     HOLD_PATTERN = 10;
+
+  function automatic void planned_symbol(int thread, bit [1:0] mode, int row);
+    int slot;
+    slot = streams[thread].random.below(slot_count(row_size(row)));
+    streams[thread].symbol(mode, row, slot, streams[thread].draw(row, slot));
+  endfunction
+
+  function automatic void plan_command(int thread, int index);
+    streams[thread].commands[index].planned_edge = NEVER;
+    streams[thread].commands[index].probe        = probe_delay.size();
+    probe_delay.push_back(-1);
+    probe_accept.push_back(-1);
+  endfunction
+
+  task automatic hold_after_late_write(bit other_lane);
+    int         bank;
+    int         row_a;
+    int         first;
+    int         phase_wait;
+    int         probe;
+    int         late;
+    longint     first_edge;
+    longint     planned;
+    longint     expected;
+    bit [31:0]  values [14];
+    string      cause;
+    first = streams[1].commands.size() + 1;
+    probe = probe_delay.size();
+    bank  = random.below(NUM_BANKS);
+    row_a = row_on_bank(bank, 0, 3);
+    cause = other_lane ? "a read of thread 3" : "S4 on row B";
+
+    // Thread 1 restored and restarted, its pattern held back
+    streams[1].switch_context(FLAG_RESTORE | FLAG_RESTART, fresh_set(1, 20 + other_lane));
+    planned_symbol(1, MODE_ADAPTIVE, row_a);
+    planned_symbol(1, MODE_FIXED, row_on_bank((bank + 1) % NUM_BANKS, 0, 2));
+    streams[1].literal(streams[1].random.below(2));
+    streams[1].literal(streams[1].random.below(2));
+    if (other_lane)
+      planned_symbol(1, MODE_FIXED, row_on_bank((bank + 2) % NUM_BANKS, 0, 5));
+    else
+      planned_symbol(1, MODE_FIXED, row_on_bank(bank, 0, 4));
+    planned_symbol(1, MODE_FIXED, row_a);
+    planned_symbol(1, MODE_ADAPTIVE, row_a);
+    for (int i = 0; i < 3; i++)
+      streams[1].literal(streams[1].random.below(2));
+    for (int k = 0; k < HOLD_PATTERN; k++)
+      plan_command(1, first + k);
+    streams[1].switch_context(FLAG_SAVE, null);
+    streams[1].finish();
+
+    // Thread 3 restarted with one read of bank b
+    if (other_lane) begin
+      streams[3].switch_context(FLAG_RESTART, null);
+      planned_symbol(3, MODE_FIXED, row_on_bank(bank, 0, 6));
+      plan_command(3, streams[3].commands.size() - 1);
+      streams[3].finish();
+    end
+
+    // Both switches complete and every beat taken before the pattern starts
+    while (!(streams[1].commands[0].planned_edge == NEVER && in_flight[1].size() == 0
+             && streams[1].beats.size() == 0
+             && (!other_lane || (streams[3].commands[0].planned_edge == NEVER && in_flight[3].size() == 0
+                                 && streams[3].beats.size() == 0))))
+      @(negedge core_clk);
+    repeat (40) @(negedge core_clk);
+    ahb_must_write(ADDRESS_COUNTER_CONTROL, 32'h2, "COUNTER_CONTROL");
+
+    // S0 meets its thread's phase in the first variant and waits one cycle
+    // for it in the second. Thread 3 has the phase of thread 1.
+    @(negedge core_clk);
+    first_edge = core_cycle + 4;
+    if ((((first_edge - core_release_edge) % 2) == 1) == other_lane)
+      first_edge++;
+    for (int k = 0; k < HOLD_PATTERN; k++)
+      streams[1].commands[k].planned_edge = first_edge + 2 * k;
+    if (other_lane)
+      streams[3].commands[0].planned_edge = first_edge + 8;
+    wait_all_done(20000);
+    check_streams_empty();
+
+    for (int p = probe; p < probe_delay.size(); p++) begin
+      int thread;
+      int index;
+      thread     = (p - probe < HOLD_PATTERN) ? 1 : 3;
+      index      = (p - probe < HOLD_PATTERN) ? p - probe : 4;
+      planned    = first_edge + 2 * index;
+      phase_wait = (((probe_accept[p] - core_release_edge) % 2) == (thread % 2)) ? 0 : 1;
+      expected   = probe_accept[p] + 10 + phase_wait;
+      if (probe_accept[p] != planned)
+        fail($sformatf("hold rule, write refused by %s: thread %0d command S%0d planned for edge %0d was accepted at edge %0d",
+                       cause, thread, index, planned, probe_accept[p]));
+      else if (probe_accept[p] + probe_delay[p] != expected)
+        fail($sformatf("hold rule, write refused by %s: thread %0d command S%0d accepted at edge %0d presented its result at edge %0d, c + 10 + w gives %0d",
+                       cause, thread, index, probe_accept[p], probe_accept[p] + probe_delay[p], expected));
+    end
+    late = int'(probe_delay[probe + 5]) - 10 - other_lane;
+    $display("hold rule, write refused by %s on bank %0d: S0 accepted at edge %0d, S5 presented %0d cycles after c + 10 + w",
+             cause, bank, probe_accept[probe], late);
+
+    // Exactly one refusal, of S0's write, and no read refused
+    ahb_must_write(ADDRESS_COUNTER_CONTROL, 32'h1, "COUNTER_CONTROL");
+    read_counters(values);
+    ahb_must_write(ADDRESS_COUNTER_CONTROL, 32'h0, "COUNTER_CONTROL");
+    if (values[3] != 0 || values[4] != 0)
+      fail($sformatf("hold rule, write refused by %s: READ_REFUSED0 and READ_REFUSED1 read %0d and %0d, expected 0",
+                     cause, values[3], values[4]));
+    if (values[5] != 0 || values[6] != 1 || values[7] != 0 || values[8] != 0)
+      fail($sformatf("hold rule, write refused by %s: WRITE_REFUSED0 to WRITE_REFUSED3 read %0d %0d %0d %0d, expected 0 1 0 0",
+                     cause, values[5], values[6], values[7], values[8]));
+  endtask
+
+  task automatic hold_rule_timing();
+    int saved_command_gap;
+    int saved_result_stall;
+    int saved_tile_gap;
+    saved_command_gap    = command_gap_percent;
+    saved_result_stall   = result_stall_percent;
+    saved_tile_gap       = tile_gap_percent;
+    command_gap_percent  = 0;
+    result_stall_percent = 0;
+    tile_gap_percent     = 0;
+    hold_after_late_write(1'b0);
+    hold_after_late_write(1'b1);
+    command_gap_percent  = saved_command_gap;
+    result_stall_percent = saved_result_stall;
+    tile_gap_percent     = saved_tile_gap;
+  endtask
+
   function automatic longint last_result_of(int thread);
     return (result_edges[thread].size() == 0) ? 0 : result_edges[thread][$];
   endfunction
@@ -1696,6 +1883,7 @@ module edec_tb;
     fixed_lane_against_reads(1 - seed % 2, bank);
     space_ignored_stall(random.below(NUM_THREADS), mix);
     tile_stall_exact();
+    hold_rule_timing();
   endtask
 
   // ==========================================================================
@@ -1728,6 +1916,110 @@ module edec_tb;
       fail($sformatf("tile beat taken at edge R + %0d after the core reset", first_beat_edge - release_edge));
     $display("after the core reset the first command was taken at R + %0d and the first beat at R + %0d",
              first_command_edge - release_edge, first_beat_edge - release_edge);
+  endtask
+
+  // ==========================================================================
+  // Core reset just before an edge
+  // ==========================================================================
+  // The bench holds results at both ports until it finds an edge E for which
+  // both command ports and the tile-data input offer a transfer that the
+  // block would take, and, by shape, a save or restore beat changes hands.
+  // It then raises symN_ready for E and drops core_rst_n 300 ps before E.
+  // Every ready and valid output must be low 50 ps after the fall and still
+  // be low at E, so that no transfer completes (interface specification,
+  // sections 1.2 and 10.1).
+  localparam real RESET_LEAD_NS = 0.3;
+  localparam int  SHAPE_RESTORE = 0;
+  localparam int  SHAPE_SAVE    = 1;
+  localparam int  SHAPE_TRAFFIC = 2;
+
+  function automatic bit edge_found(int shape);
+    if (!(cmd_valid == 2'b11 && cmd_ready == 2'b11 && td_tvalid && td_tready && sym_valid == 2'b11))
+      return 0;
+    case (shape)
+      SHAPE_RESTORE: return sr_rest_request && sr_rest_ready && sr_rest_valid;
+      SHAPE_SAVE:    return sr_save_valid && sr_save_ready;
+      default:       return all_started();
+    endcase
+  endfunction
+
+  task automatic reset_before_edge(int shape);
+    string  shape_name;
+    string  high_before_fall;
+    string  high_after_fall;
+    string  high_at_edge;
+    string  transfers;
+    longint start;
+    longint edge_number;
+    bit     found;
+    case (shape)
+      SHAPE_RESTORE: shape_name = "restore in progress";
+      SHAPE_SAVE:    shape_name = "save in progress";
+      default:       shape_name = "four threads decoding";
+    endcase
+
+    // In the save shape thread 0's tile ends just after the last thread has
+    // started, so that its save meets the other threads' decoding.
+    new_streams();
+    for (int t = 0; t < NUM_THREADS; t++)
+      if (shape == SHAPE_SAVE && t == 0)
+        build_tiles(t, 1, 2800, 3000, av1_mix(), 1'b1, 0);
+      else
+        build_tiles(t, 1, 2500, 5000, av1_mix(), 1'b1, 0);
+    traffic_enable = 1'b1;
+
+    // Tile data is held for 24 cycles so that some FIFO makes room, and
+    // results then wait for up to four cycles while the beats go out.
+    start = core_cycle;
+    found = 0;
+    while (!found && core_cycle - start < 40000) begin
+      for (int t = 0; t < NUM_THREADS; t++)
+        tile_hold[t] = 1'b1;
+      repeat (24) @(negedge core_clk);
+      for (int t = 0; t < NUM_THREADS; t++)
+        tile_hold[t] = 1'b0;
+      result_hold[0] = 1'b1;
+      result_hold[1] = 1'b1;
+      for (int k = 0; k < 4 && !found; k++) begin
+        @(negedge core_clk);
+        #0.1;
+        found = edge_found(shape);
+      end
+      result_hold[0] = 1'b0;
+      result_hold[1] = 1'b0;
+    end
+    if (!found) begin
+      fail($sformatf("core reset before an edge, %s: no edge offered every transfer in 40000 cycles", shape_name));
+      return;
+    end
+
+    // The result monitor lowered symN_ready at this falling edge, so its
+    // value for E is set here, and the monitor records no transfer at E.
+    edge_number      = core_cycle + 1;
+    sym_ready        = 2'b11;
+    high_before_fall = high_handshake_outputs();
+    #(period_ns / 2.0 - 0.1 - RESET_LEAD_NS);
+    assert_core_reset();
+    #0.05;
+    high_after_fall = high_handshake_outputs();
+    #(RESET_LEAD_NS - 0.06);
+    high_at_edge    = high_handshake_outputs();
+    transfers       = completing_transfers();
+    if (core_clk || core_cycle != edge_number - 1)
+      fail($sformatf("core reset before edge %0d, %s: the check for the edge ran at edge %0d with core_clk %b",
+                     edge_number, shape_name, core_cycle, core_clk));
+    $display("core reset %0.0f ps before edge %0d, %s, high until the fall:%s",
+             RESET_LEAD_NS * 1000.0, edge_number, shape_name, high_before_fall);
+    if (high_after_fall != "")
+      fail($sformatf("core reset before edge %0d, %s: still high 50 ps after core_rst_n fell:%s",
+                     edge_number, shape_name, high_after_fall));
+    if (high_at_edge != "")
+      fail($sformatf("core reset before edge %0d, %s: still high at the edge:%s", edge_number, shape_name, high_at_edge));
+    if (transfers != "")
+      fail($sformatf("core reset before edge %0d, %s: transfers complete at the edge with the core in reset:%s",
+                     edge_number, shape_name, transfers));
+    #(reset_length_ns);
+    release_core_and_check();
   endtask
 
   task automatic run_resets();
@@ -1954,6 +2246,17 @@ module edec_tb;
     check_streams_empty();
     wait_core_ready();
     ahb_expect(ADDRESS_THREAD_STATE, 32'h55, "THREAD_STATE with every thread running");
+
+    // Core reset 300 ps before an edge that offers every transfer
+    reset_before_edge(SHAPE_RESTORE);
+    reset_before_edge(SHAPE_SAVE);
+    reset_before_edge(SHAPE_TRAFFIC);
+    new_streams();
+    build_tiles(0, 1, 100, 200, av1_mix(), 1'b0, 0);
+    traffic_enable = 1'b1;
+    wait_all_done(100000);
+    check_streams_empty();
+    wait_core_ready();
   endtask
 
   // ==========================================================================

@@ -408,6 +408,7 @@ package edec_tb_pkg;
     int        parity;
     int        gate;
     int        tile;
+    longint    planned_edge;
   } command_t;
 
   typedef struct {
@@ -452,14 +453,15 @@ package edec_tb_pkg;
 
     function void push(bit [31:0] word, bit [15:0] expected);
       command_t command;
-      command.word      = word;
-      command.expected  = expected;
-      command.wait_idle = 0;
-      command.delay     = 0;
-      command.probe     = -1;
-      command.parity    = -1;
-      command.gate      = -1;
-      command.tile      = tiles_started;
+      command.word         = word;
+      command.expected     = expected;
+      command.wait_idle    = 0;
+      command.delay        = 0;
+      command.probe        = -1;
+      command.parity       = -1;
+      command.gate         = -1;
+      command.tile         = tiles_started;
+      command.planned_edge = -1;
       commands.push_back(command);
     endfunction
 
