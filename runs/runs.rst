@@ -435,6 +435,18 @@ y = 95 to 225 um, where full-17's router left most of its markers.
      - 0
      - not recorded
      - Placement from the data flow, section 10.7
+   * - full-27
+     - 8961d01, clean clone
+     - 14
+     - first global route stage, timing stage in its first setup pass
+     - -122.7 (placed), -35.2 (tree), -170.1 (global route), -199.2 (timing stage's new route, before repair)
+     - -28,986.8 (placed), -149.2 (tree)
+     - -29.2 (tree), -56.6 (global route)
+     - 85 on the first global route, 135 on the timing stage's new route
+     - not yet routed
+     - not yet routed
+     - 62,815 (tree)
+     - Placement from the data flow, section 13
    * - full-26
      - full-25's placement, clean clone at fa6945b, timing stage at 6fca659
      - 14
