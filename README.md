@@ -18,8 +18,9 @@ The design is not signed off. The last whole sign-off run, on run full-25,
 ended in SIGNOFF FAIL with 17 checks passing (runs/routing-closure.rst,
 section 11.5). Run full-25 was built from the RTL and constraints before the
 three changes listed under RTL. Run full-27 builds the current RTL and
-constraints (commit 8961d01) from a clean clone, and was in its global route
-timing stage when this README was last changed (section 13). Every open item
+constraints (commit 8961d01) from a clean clone. It ended global route at
+-45.2 ps of setup with its route over capacity, and was stopped before the
+detailed route (section 13). Every open item
 is listed under Status and in `signoff/pending`.
 
 ## RTL
@@ -51,8 +52,8 @@ signed off at e2e7260.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | +8.3 ps in sign-off at every corner; -122.7 ps placed, -35.2 ps after the tree stage and -170.1 ps on the first global route's estimate, not yet repaired at global route | full-25; full-27 |
-| Hold at FF | slack not negative | -28.3 ps in sign-off on port paths whose nets had no wires (missed), +5.1 ps on the same route with every wire kept, in sign-off's order; -56.6 ps on the first global route's estimate of the current RTL, not yet repaired at global route | full-25 and probe eco-25; full-27 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | +8.3 ps in sign-off at every corner; -122.7 ps placed, -35.2 ps after the tree stage and -45.2 ps (TNS -319.3 ps) at the end of the global route timing stage, all in the lane search (missed) | full-25; full-27 |
+| Hold at FF | slack not negative | -28.3 ps in sign-off on port paths whose nets had no wires (missed), +5.1 ps on the same route with every wire kept, in sign-off's order; +9.3 ps at the end of the global route timing stage of the current RTL | full-25 and probe eco-25; full-27 |
 | Sustained throughput | at least 1.75 symbols a cycle | 1.871 symbols a cycle on the RTL | signoff bench, commit 1ef34a9 |
 | Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0 | signoff bench, commit 1ef34a9 |
 | Post-route read latency | as on the RTL | 5 cycles on all 14 banks, RTL and routed netlist | read-latency on full-25 |
