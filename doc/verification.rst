@@ -75,7 +75,9 @@ The runs and what each checks are given in the following table.
        tile's beats queued before the context command. A tile-data source
        with a lag of two cycles. A write refused once by a read of its bank,
        with the same row read five commands later and every result timed to
-       the cycle (section 1.8).
+       the cycle (section 1.8). A write refused three times and granted in
+       the cycle in which the sixth symbol after it takes its row slot
+       (section 1.10).
      - Results of each thread in the stall window
    * - resets
      - Each domain's reset alone in mid-traffic, and both together, at the
@@ -577,9 +579,9 @@ section 1.9, so each test sees its own fault. The test alone, run at 18
 banks from a scratch copy of the bench and the RTL outside the signoff list,
 failed on the RTL of commit 5b061d8 and passed at commit 6f9c9fa in seeds 1
 to 3. It takes about 8,000 core cycles, and the hazards run now ends at about
-81 us against 71 us before. The test does not reach the other effect of the
-same fault, in which a row slot whose write was granted in the cycle of its
-reuse held back the next symbol with a row.
+81 us against 71 us before. The other effect of the same fault, a row slot
+that held back its next symbol in the cycle in which its write was granted,
+is tested as in section 1.10.
 
 1.9 Core reset before an edge
 -----------------------------
@@ -631,6 +633,138 @@ the outputs, the three shapes pass in every seed. The three resets and their
 fresh starts take about 23,000 core cycles a seed, and the resets run ends at
 about 105 us against 76 us without them.
 
+1.10 Row slot reused at its write's grant
+-----------------------------------------
+
+Every symbol takes the next of its thread's six row slots, and a slot holds
+its write from edge 7 of its symbol until the edge that ends the cycle in
+which the write is granted at the head (Merula-EDEC specification, section
+3.5). In that cycle the next symbol can already take the slot. The hazards
+run ends with a test of that case on thread 1, after the tests of section
+1.8, in two variants. Its commands are given in the following table, where c
+is the accept edge of S0 and bank b is drawn from the seed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 12 40 24
+
+   * - Command
+     - Thread
+     - Mode
+     - Row
+     - Accepted at edge
+   * - S0
+     - 1
+     - adaptive
+     - Row A of bank b
+     - c
+   * - S1 to S3
+     - 1
+     - fixed
+     - Three rows of bank b + 1
+     - c + 2 to c + 6
+   * - S4, S5
+     - 1
+     - fixed
+     - Rows B and C of bank b, or two rows of bank b + 2 in the second
+       variant
+     - c + 8, c + 10
+   * - S6
+     - 1
+     - adaptive
+     - A fourth row of bank b + 1
+     - c + 12
+   * - S7 to S9
+     - 1
+     - literal
+     -
+     - c + 14 to c + 18
+   * - R1, first variant
+     - 0
+     - fixed
+     - A row of bank b
+     - c + 9
+   * - R0, R1, R2, second variant
+     - 3, 2, 3
+     - fixed
+     - Three rows of bank b
+     - c + 9, c + 10, c + 11
+
+S0 leaves the queue at edge e = c + 2 + w, with w = 0 in the first variant
+and w = 1 in the second, and each later command of thread 1 leaves it two
+cycles after the one before. S1 to S5 take a slot each and make no write, so
+S6 is the sixth symbol after S0 and takes S0's slot when it leaves the queue
+at e + 12. S0's write reaches the write head at e + 8. Reads of bank b loaded
+at e + 8, e + 9 and e + 10 go before it and refuse it three times, so it is
+granted in the cycle in which S6 leaves the queue. The reads are given in
+the following table. Each R command meets its thread's phase (w = 0).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Read loaded at edge
+     - First variant
+     - Second variant
+   * - e + 8
+     - S4 on row B
+     - R0 of thread 3
+   * - e + 9
+     - R1 of thread 0
+     - R1 of thread 2
+   * - e + 10
+     - S5 on row C
+     - R2 of thread 3
+
+No other symbol of the pattern is on row A, so the hold rule of section 1.8
+plays no part. The bench checks that every command, the R commands included,
+was accepted at its planned edge and that every result is presented at
+c + 10 + w of its own command with ``symN_ready`` high (interface
+specification, section 7.3). It checks each result against its own model,
+then saves thread 1's set and compares every row. ``WRITE_REFUSED1`` must
+read 3, and the other refusal counters 0, which shows that the three reads
+refused the write and nothing else did.
+
+The hazards run was built by Verilator as the ``signoff`` bench builds it,
+on the RTL of commit e2363ba and on scratch copies of it. With
+``rtl/lane/edec_lane_history.sv`` as at commit 5b061d8, the parent of commit
+fb90118, the test fails in both variants in all three seeds, and the
+refusal counters read as expected. S6 is held two cycles and every later
+result of the thread comes two cycles late, as in the following lines of
+seed 1.
+
+.. code-block:: text
+
+   MISMATCH slot reuse, write refused by S4, a read of thread 0 and S5:
+   thread 1 command S6 accepted at edge 66782 presented its result at edge
+   66794, c + 10 + w gives 66792
+   MISMATCH slot reuse, write refused by reads of threads 3, 2 and 3:
+   thread 1 command S6 accepted at edge 70797 presented its result at edge
+   70810, c + 10 + w gives 70808
+
+S7 to S9 fail in the same way. In the second variant S9 is also accepted
+one edge after its plan, since the held commands leave the command queue
+without room at its planned edge. With ``slot_free`` alone restored to
+``!slot_pending[allocate_slot]``, the tests of section 1.8 pass and this test
+fails in the same way in all three seeds, so it sees the slot reuse and not
+the hold rule.
+
+On the RTL of commit e2363ba, whose history module is that of commit
+fb90118, the test passes in both variants in all three seeds, with S6 at
+c + 10 + w, and the whole hazards run passes. The test takes about 8,000
+core cycles, and the hazards run now ends at 91 us in seeds 1 and 3 and at
+98 us in seed 2, against 81 us and 87 us before.
+
+The tests of section 1.8 and this test were also run alone at 18 banks, from
+scratch copies of the bench and the RTL outside the ``signoff`` list, after
+a restore on every thread. They pass on the RTL of commit e2363ba and fail
+with the history module of commit 5b061d8 in seeds 1 to 3. The whole
+hazards run fails at 18 banks in its mixed traffic in seeds 1 to 3, because
+the bench draws random rows below ``SET_ROWS`` (1,152 rows at 18 banks),
+while a command carries rows only up to 1,023 (interface specification,
+section 2.1). A scratch copy whose random rows were drawn below 1,024
+passed the whole hazards run at 18 banks in seeds 1 to 3, this test
+included.
 
 2 Project scripts
 =================
@@ -874,6 +1008,14 @@ run, and the runs are recorded in the run table.
        passes on the RTL as Yosys reads it.
      - signoff run of lock, design, bench, mutants and coverage (8 jobs) at
        commit 8961d01 with the tests of sections 1.8 and 1.9
+   * - Slot reuse test
+     - Fails in the three hazards runs with the history module of commit
+       5b061d8, S6 two cycles late in both variants. Passes on the RTL of
+       commit e2363ba, and the bench passes 16 of 16 items with its twelve
+       runs in 21.7 s (section 1.10). Coverage and mutants were not run
+       again.
+     - Verilator build of the bench outside ``signoff`` on each RTL, and
+       signoff bench (2 jobs) on the RTL of commit e2363ba
 
 The own checks of run full-17's routed netlist are recorded in
 runs/signoff-run.rst.

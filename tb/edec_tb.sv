@@ -1664,17 +1664,64 @@ module edec_tb;
     probe_accept.push_back(-1);
   endfunction
 
+  // Every member's pattern at the head of its queue, nothing in flight and
+  // every beat taken
+  function automatic bit pattern_held(bit [3:0] members);
+    for (int t = 0; t < NUM_THREADS; t++)
+      if (members[t] && !(streams[t].commands[0].planned_edge == NEVER && in_flight[t].size() == 0
+                          && streams[t].beats.size() == 0))
+        return 0;
+    return 1;
+  endfunction
+
+  // Counters cleared, then the accept edge of S0, at which S0 meets thread
+  // 1's phase or waits one cycle for it. Threads 1 and 3 share a phase.
+  task automatic pattern_start(bit phase_wait, output longint first_edge);
+    repeat (40) @(negedge core_clk);
+    ahb_must_write(ADDRESS_COUNTER_CONTROL, 32'h2, "COUNTER_CONTROL");
+    @(negedge core_clk);
+    first_edge = core_cycle + 4;
+    if ((((first_edge - core_release_edge) % 2) == 1) == phase_wait)
+      first_edge++;
+  endtask
+
+  // Accepted at the planned edge, result presented at c + 10 + w
+  function automatic void check_planned(string test, int probe, int thread, string command, longint planned);
+    longint accepted;
+    longint presented;
+    longint expected;
+    accepted  = probe_accept[probe];
+    presented = accepted + probe_delay[probe];
+    expected  = accepted + 10 + ((((accepted - core_release_edge) % 2) == (thread % 2)) ? 0 : 1);
+    if (accepted != planned)
+      fail($sformatf("%s: thread %0d command %s planned for edge %0d was accepted at edge %0d",
+                     test, thread, command, planned, accepted));
+    else if (presented != expected)
+      fail($sformatf("%s: thread %0d command %s accepted at edge %0d presented its result at edge %0d, c + 10 + w gives %0d",
+                     test, thread, command, accepted, presented, expected));
+  endfunction
+
+  // Thread 1's write refused as often as planned, and nothing else refused
+  task automatic check_refusals(string test, int refusals);
+    bit [31:0] values [14];
+    ahb_must_write(ADDRESS_COUNTER_CONTROL, 32'h1, "COUNTER_CONTROL");
+    read_counters(values);
+    ahb_must_write(ADDRESS_COUNTER_CONTROL, 32'h0, "COUNTER_CONTROL");
+    if (values[3] != 0 || values[4] != 0)
+      fail($sformatf("%s: READ_REFUSED0 and READ_REFUSED1 read %0d and %0d, expected 0",
+                     test, values[3], values[4]));
+    if (values[5] != 0 || values[6] != refusals || values[7] != 0 || values[8] != 0)
+      fail($sformatf("%s: WRITE_REFUSED0 to WRITE_REFUSED3 read %0d %0d %0d %0d, expected 0 %0d 0 0",
+                     test, values[5], values[6], values[7], values[8], refusals));
+  endtask
+
   task automatic hold_after_late_write(bit other_lane);
     int         bank;
     int         row_a;
     int         first;
-    int         phase_wait;
     int         probe;
     int         late;
     longint     first_edge;
-    longint     planned;
-    longint     expected;
-    bit [31:0]  values [14];
     string      cause;
     first = streams[1].commands.size() + 1;
     probe = probe_delay.size();
@@ -1710,20 +1757,12 @@ module edec_tb;
     end
 
     // Both switches complete and every beat taken before the pattern starts
-    while (!(streams[1].commands[0].planned_edge == NEVER && in_flight[1].size() == 0
-             && streams[1].beats.size() == 0
-             && (!other_lane || (streams[3].commands[0].planned_edge == NEVER && in_flight[3].size() == 0
-                                 && streams[3].beats.size() == 0))))
+    while (!pattern_held(other_lane ? 4'b1010 : 4'b0010))
       @(negedge core_clk);
-    repeat (40) @(negedge core_clk);
-    ahb_must_write(ADDRESS_COUNTER_CONTROL, 32'h2, "COUNTER_CONTROL");
 
     // S0 meets its thread's phase in the first variant and waits one cycle
-    // for it in the second. Thread 3 has the phase of thread 1.
-    @(negedge core_clk);
-    first_edge = core_cycle + 4;
-    if ((((first_edge - core_release_edge) % 2) == 1) == other_lane)
-      first_edge++;
+    // for it in the second
+    pattern_start(other_lane, first_edge);
     for (int k = 0; k < HOLD_PATTERN; k++)
       streams[1].commands[k].planned_edge = first_edge + 2 * k;
     if (other_lane)
@@ -1734,32 +1773,124 @@ module edec_tb;
     for (int p = probe; p < probe_delay.size(); p++) begin
       int thread;
       int index;
-      thread     = (p - probe < HOLD_PATTERN) ? 1 : 3;
-      index      = (p - probe < HOLD_PATTERN) ? p - probe : 4;
-      planned    = first_edge + 2 * index;
-      phase_wait = (((probe_accept[p] - core_release_edge) % 2) == (thread % 2)) ? 0 : 1;
-      expected   = probe_accept[p] + 10 + phase_wait;
-      if (probe_accept[p] != planned)
-        fail($sformatf("hold rule, write refused by %s: thread %0d command S%0d planned for edge %0d was accepted at edge %0d",
-                       cause, thread, index, planned, probe_accept[p]));
-      else if (probe_accept[p] + probe_delay[p] != expected)
-        fail($sformatf("hold rule, write refused by %s: thread %0d command S%0d accepted at edge %0d presented its result at edge %0d, c + 10 + w gives %0d",
-                       cause, thread, index, probe_accept[p], probe_accept[p] + probe_delay[p], expected));
+      thread = (p - probe < HOLD_PATTERN) ? 1 : 3;
+      index  = (p - probe < HOLD_PATTERN) ? p - probe : 4;
+      check_planned({"hold rule, write refused by ", cause}, p, thread, $sformatf("S%0d", index), first_edge + 2 * index);
     end
     late = int'(probe_delay[probe + 5]) - 10 - other_lane;
     $display("hold rule, write refused by %s on bank %0d: S0 accepted at edge %0d, S5 presented %0d cycles after c + 10 + w",
              cause, bank, probe_accept[probe], late);
 
     // Exactly one refusal, of S0's write, and no read refused
-    ahb_must_write(ADDRESS_COUNTER_CONTROL, 32'h1, "COUNTER_CONTROL");
-    read_counters(values);
-    ahb_must_write(ADDRESS_COUNTER_CONTROL, 32'h0, "COUNTER_CONTROL");
-    if (values[3] != 0 || values[4] != 0)
-      fail($sformatf("hold rule, write refused by %s: READ_REFUSED0 and READ_REFUSED1 read %0d and %0d, expected 0",
-                     cause, values[3], values[4]));
-    if (values[5] != 0 || values[6] != 1 || values[7] != 0 || values[8] != 0)
-      fail($sformatf("hold rule, write refused by %s: WRITE_REFUSED0 to WRITE_REFUSED3 read %0d %0d %0d %0d, expected 0 1 0 0",
-                     cause, values[5], values[6], values[7], values[8]));
+    check_refusals({"hold rule, write refused by ", cause}, 1);
+  endtask
+
+  // ==========================================================================
+  // Row slot reused in the cycle of its write's grant
+  // ==========================================================================
+  // Thread 1 sends S0 adaptive on row A of bank b, S1 to S5 fixed, S6
+  // adaptive and three literals, one command leaving the queue every two
+  // cycles. S6 is the sixth symbol after S0, so it takes S0's row slot when
+  // it leaves the queue at e + 12, with e the exit edge of S0 (Merula-EDEC
+  // specification, section 3.5). S0's write asks for bank b from the cycle
+  // in which a read loaded at e + 8 is arbitrated, and the reads R0 to R2
+  // of bank b, loaded at e + 8 to e + 10, refuse it three times. They are
+  // S4 and S5 on rows B and C with a read of thread 0 between them, or reads
+  // of threads 3, 2 and 3 on lane 1 while S4 and S5 read another bank. The
+  // write is granted in the cycle in which S6 leaves the queue, so S6 must
+  // not be held, and every result must come at c + 10 + w (interface
+  // specification, sections 7.2 and 7.3). No other symbol of the pattern is
+  // on row A, so the hold rule plays no part.
+  localparam int REUSE_PATTERN  = 10;
+  localparam int REUSE_REFUSALS = 3;
+
+  task automatic slot_reuse_at_grant(bit other_lane);
+    int        bank;
+    int        first;
+    int        probe;
+    int        late;
+    int        reader [REUSE_REFUSALS];
+    int        taken  [NUM_THREADS];
+    int        thread [$];
+    int        offset [$];
+    string     name   [$];
+    bit [3:0]  members;
+    longint    first_edge;
+    string     cause;
+    first   = streams[1].commands.size() + 1;
+    probe   = probe_delay.size();
+    bank    = random.below(NUM_BANKS);
+    members = 4'b0010;
+    if (other_lane) begin
+      reader = '{3, 2, 3};
+      cause  = "reads of threads 3, 2 and 3";
+    end
+    else begin
+      reader = '{1, 0, 1};
+      cause  = "S4, a read of thread 0 and S5";
+    end
+
+    // Thread 1 restored and restarted, its pattern held back
+    streams[1].switch_context(FLAG_RESTORE | FLAG_RESTART, fresh_set(1, 22 + other_lane));
+    planned_symbol(1, MODE_ADAPTIVE, row_on_bank(bank, 0, 3));
+    for (int k = 1; k <= 3; k++)
+      planned_symbol(1, MODE_FIXED, row_on_bank((bank + 1) % NUM_BANKS, 0, k));
+    for (int k = 4; k <= 5; k++)
+      planned_symbol(1, MODE_FIXED, row_on_bank(other_lane ? (bank + 2) % NUM_BANKS : bank, 0, k));
+    planned_symbol(1, MODE_ADAPTIVE, row_on_bank((bank + 1) % NUM_BANKS, 0, 6));
+    for (int i = 0; i < 3; i++)
+      streams[1].literal(streams[1].random.below(2));
+    for (int k = 0; k < REUSE_PATTERN; k++) begin
+      plan_command(1, first + k);
+      thread.push_back(1);
+      offset.push_back(2 * k);
+      name.push_back($sformatf("S%0d", k));
+    end
+    streams[1].switch_context(FLAG_SAVE, null);
+    streams[1].finish();
+
+    // Every other reader restarted with its reads of bank b. Read i is
+    // accepted at c + 8 + w + i, so it meets its thread's phase and is
+    // loaded at e + 8 + i.
+    for (int i = 0; i < REUSE_REFUSALS; i++) begin
+      if (reader[i] == 1)
+        continue;
+      if (!members[reader[i]])
+        streams[reader[i]].switch_context(FLAG_RESTART, null);
+      members[reader[i]] = 1'b1;
+      planned_symbol(reader[i], MODE_FIXED, row_on_bank(bank, 0, 6 + i));
+      plan_command(reader[i], streams[reader[i]].commands.size() - 1);
+      thread.push_back(reader[i]);
+      offset.push_back(8 + other_lane + i);
+      name.push_back($sformatf("R%0d", i));
+    end
+    for (int t = 0; t < NUM_THREADS; t++)
+      if (t != 1 && members[t])
+        streams[t].finish();
+
+    // Every switch complete and every beat taken before the pattern starts
+    while (!pattern_held(members))
+      @(negedge core_clk);
+
+    // S0 meets its thread's phase in the first variant and waits one cycle
+    // for it in the second
+    pattern_start(other_lane, first_edge);
+    taken = '{default: 0};
+    for (int p = 0; p < thread.size(); p++) begin
+      streams[thread[p]].commands[taken[thread[p]]].planned_edge = first_edge + offset[p];
+      taken[thread[p]]++;
+    end
+    wait_all_done(20000);
+    check_streams_empty();
+
+    for (int p = 0; p < thread.size(); p++)
+      check_planned({"slot reuse, write refused by ", cause}, probe + p, thread[p], name[p], first_edge + offset[p]);
+    late = int'(probe_delay[probe + 6]) - 10 - other_lane;
+    $display("slot reuse, write refused by %s on bank %0d: S0 accepted at edge %0d, S6 presented %0d cycles after c + 10 + w",
+             cause, bank, probe_accept[probe], late);
+
+    // Three refusals, all of S0's write, and no read refused
+    check_refusals({"slot reuse, write refused by ", cause}, REUSE_REFUSALS);
   endtask
 
   task automatic hold_rule_timing();
@@ -1774,6 +1905,8 @@ module edec_tb;
     tile_gap_percent     = 0;
     hold_after_late_write(1'b0);
     hold_after_late_write(1'b1);
+    slot_reuse_at_grant(1'b0);
+    slot_reuse_at_grant(1'b1);
     command_gap_percent  = saved_command_gap;
     result_stall_percent = saved_result_stall;
     tile_gap_percent     = saved_tile_gap;

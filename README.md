@@ -36,7 +36,7 @@ three changes, which full-27 is the first to carry.
 
 | Change | Commit | Test |
 |---|---|---|
-| A symbol whose row waits for a queued write of its thread leaves the queue in the cycle in which that write is granted, and a slot whose write is granted in that cycle can be reused in it (Merula-EDEC specification, sections 3.5 and 4.3) | fb90118 | hazards run, doc/verification.rst, section 1.8 |
+| A symbol whose row waits for a queued write of its thread leaves the queue in the cycle in which that write is granted, and a slot whose write is granted in that cycle can be reused in it (Merula-EDEC specification, sections 3.5 and 4.3) | fb90118 | hazards run, doc/verification.rst, sections 1.8 and 1.10 |
 | The handshake outputs of the core ports are gated by the port enable, a third stage of the core reset synchronizer that `core_rst_n` clears asynchronously, so no port takes a transfer at the first edge of a core reset (interface specification, sections 1.1 and 10.1) | 8961d01 | resets run, doc/verification.rst, section 1.9 |
 | `scan_in[0]` is budgeted against `ahb_clk`'s mean arrival in both modes, since chain 0 starts with the `ahb_clk` flops (integration notes, sections 3.2 and 3.3) | 6f9c9fa | sign-off's timing of the next whole run |
 
@@ -102,11 +102,13 @@ and synthesis mapped the whole block differently (140,258 cells against
 
 Known weaknesses, each written down where it is measured: the cell count is
 2.8 times the planned 50,000; four mutants survive and are argued
-equivalent at the ports (doc/verification.rst, section 1.6); the hold rule
-test does not reach a slot reused in the cycle of its write's grant
-(doc/verification.rst, section 1.8); the bench runs only at 14 banks in
-`signoff`, and the hold rule test passed at 18 banks from a scratch copy
-alone.
+equivalent at the ports (doc/verification.rst, section 1.6); the bench runs
+only at 14 banks in `signoff`. At 18 banks its random traffic draws rows
+from 1,024 on, which a command cannot carry, so the hazards run fails there
+in mixed traffic. The hold rule and slot reuse tests passed at 18 banks when
+run alone from a scratch copy, and the whole hazards run passed there only
+with its random rows drawn below 1,024 (doc/verification.rst, section
+1.10).
 
 ## Flow
 
