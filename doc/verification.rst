@@ -759,12 +759,112 @@ The tests of section 1.8 and this test were also run alone at 18 banks, from
 scratch copies of the bench and the RTL outside the ``signoff`` list, after
 a restore on every thread. They pass on the RTL of commit e2363ba and fail
 with the history module of commit 5b061d8 in seeds 1 to 3. The whole
-hazards run fails at 18 banks in its mixed traffic in seeds 1 to 3, because
-the bench draws random rows below ``SET_ROWS`` (1,152 rows at 18 banks),
-while a command carries rows only up to 1,023 (interface specification,
-section 2.1). A scratch copy whose random rows were drawn below 1,024
-passed the whole hazards run at 18 banks in seeds 1 to 3, this test
-included.
+hazards run at 18 banks, this test included, is covered in section 1.11.
+
+1.11 Bank counts above 16
+-------------------------
+
+A command's row field holds rows 0 to 1,023 (interface specification,
+section 2.1). Above 16 banks a context set has more rows than that, 1,152 at
+18 banks, and the rows from 1,024 on are moved only by save and restore.
+Every row that the bench puts in a command is therefore drawn below
+``COMMAND_ROWS``, which is ``SET_ROWS`` up to 16 banks and 1,024 above.
+``symbol_word`` stops the run with a fatal error on a row that the field
+cannot hold, so no row is cut to ten bits unseen.
+
+Up to commit 7ea8c13 four draws reached past row 1,023 at 18 banks. The
+command then carried the row's low ten bits while the bench's own model
+decoded the full row, so the results parted from the model and the hazards
+run failed. The draws and their ranges are given in the
+following table, where row k of bank b is row b + k x ``NUM_BANKS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 25 25
+
+   * - Draw
+     - Function
+     - 14 banks, before and after
+     - 18 banks, after
+   * - Random rows of mixed traffic
+     - ``pick_row``
+     - 0 to 895
+     - 0 to 1,023 (was 1,151)
+   * - Hot rows of mixed traffic
+     - ``thread_stream::new``
+     - 0 to 895
+     - 0 to 1,023 (was 1,151)
+   * - Distant rows of the forwarding filler
+     - ``far_row``
+     - Rows 40 to 60 of the bank
+     - Rows 40 to 56 of banks 0 to 15, 40 to 55 of banks 16 and 17 (was
+       up to 60)
+   * - Lane-private rows of the exact stall
+     - ``lane_private_symbol``
+     - Rows 0 to 63 of the bank
+     - Rows 0 to 56 of banks 0 to 15, 0 to 55 of banks 16 and 17 (was up
+       to 63)
+
+``row_on_bank`` also searches only below ``COMMAND_ROWS``, although its
+rows stay far below row 1,023 at every count. The errors run sends a row at
+or above ``SET_ROWS`` only below 16 banks, since from 16 banks on every row
+that the field can hold lies in the set (interface specification, section
+2.4).
+
+At 14 banks ``COMMAND_ROWS`` equals ``SET_ROWS`` and every draw takes the
+same range, so it takes the same values from the same random stream. The
+twelve runs of the ``signoff`` list were built by Verilator as ``signoff``
+builds it, once from the bench of commit 7ea8c13 and once from the changed
+bench, from the same source path, and run with the list's plusargs and
+``+period_ns=1.25``. All 24 runs pass, and each run's log is byte-identical
+in both builds apart from the simulator's wall-clock and CPU-time lines.
+
+The runs at 18 banks were built in the same way from a scratch copy of the
+changed bench and the RTL in which ``NUM_BANKS`` was set to 18 in ``edec``
+and in the bench package, and nothing else was changed. Their results are
+given in the following table. Every run ended on ``BENCH PASS`` with no
+mismatch, error or failed assertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Run
+     - Seeds
+     - Result at 18 banks
+   * - hazards
+     - 1 to 3
+     - Pass, ending at 105 us, 113 us and 105 us. The tests of sections 1.8
+       and 1.10 give every result at c + 10 + w.
+   * - workload
+     - 1 to 3
+     - Pass, 1.862, 1.846 and 1.868 symbols a cycle
+   * - latency
+     -
+     - Pass, 5 cycles on each of the 18 banks for every thread, spread 0
+   * - resets
+     - 1 to 3
+     - Pass, with the list's start-state plusargs in seeds 1 and 2
+   * - errors
+     - 1 to 3
+     - Pass
+   * - restart
+     - 1 to 3
+     - Pass
+   * - switch_state
+     - 1 to 3
+     - Pass
+
+No run at 18 banks showed a fault of the RTL. The bench of commit 7ea8c13,
+built at 18 banks in the same way, fails the hazards run in seeds 1 to 3.
+Each seed's first mismatch is on thread 0 in its second tile, at core cycle
+10,252, 11,426 and 10,264, as in the following line of seed 1.
+
+.. code-block:: text
+
+   MISMATCH thread 0 command 138 (tile 1), adaptive row 53 slot 0 size 11
+   (14035000), accepted at edge 10229: expected symbol 3 thread 0 (0003),
+   seen symbol 0 thread 0 (0000) at edge 10251
 
 2 Project scripts
 =================
@@ -899,8 +999,9 @@ early checks on the placed database, and the floorplan check.
 4 Status
 ========
 
-The results below were made on the design at 14 banks. Every figure names its
-run, and the runs are recorded in the run table.
+The results below were made on the design at 14 banks, apart from the row
+that names 18 banks. Every figure names its run, and the runs are recorded
+in the run table.
 
 .. list-table::
    :header-rows: 1
@@ -1016,6 +1117,17 @@ run, and the runs are recorded in the run table.
        again.
      - Verilator build of the bench outside ``signoff`` on each RTL, and
        signoff bench (2 jobs) on the RTL of commit e2363ba
+   * - Random rows below 1,024 and the bench at 18 banks
+     - At 14 banks the twelve runs of the list pass and give byte-identical
+       logs before and after the change, wall-clock lines aside, and the
+       bench passes 16 of 16 items in ``signoff``. At 18 banks
+       the hazards, workload, resets, errors, restart and switch_state runs
+       pass in seeds 1 to 3 and the latency run passes, with 1.846 to 1.868
+       symbols a cycle and 5 cycles on all 18 banks (section 1.11).
+       Coverage and mutants were not run again.
+     - Verilator build of the bench outside ``signoff`` at 14 banks on
+       commit 7ea8c13 and on the change, and on a scratch copy at 18 banks.
+       signoff bench (2 jobs) on the change.
 
 The own checks of run full-17's routed netlist are recorded in
 runs/signoff-run.rst.

@@ -1334,13 +1334,26 @@ module edec_tb;
   // Hazard run
   // ==========================================================================
   function automatic int row_on_bank(int bank, int size, int skip);
-    for (int r = bank; r < SET_ROWS; r += NUM_BANKS)
+    for (int r = bank; r < COMMAND_ROWS; r += NUM_BANKS)
       if (size == 0 || row_size(r) == size) begin
         if (skip == 0)
           return r;
         skip--;
       end
     return bank;
+  endfunction
+
+  function automatic int command_rows_on_bank(int bank);
+    return (COMMAND_ROWS - 1 - bank) / NUM_BANKS + 1;
+  endfunction
+
+  // Distant row of the same bank
+  function automatic int far_row(int thread, int bank);
+    int last;
+    last = command_rows_on_bank(bank) - 1;
+    if (last > 60)
+      last = 60;
+    return bank + NUM_BANKS * streams[thread].random.between(40, last);
   endfunction
 
   // Reads of one bank from many rows, none of them forwarded
@@ -1361,7 +1374,7 @@ module edec_tb;
     case (streams[thread].random.below(5))
       0: streams[thread].literal(streams[thread].random.below(2));
       1: begin
-        other = bank + NUM_BANKS * streams[thread].random.between(40, 60);
+        other = far_row(thread, bank);
         slot  = streams[thread].random.below(slot_count(row_size(other)));
         streams[thread].symbol(MODE_FIXED, other, slot, streams[thread].draw(other, slot));
       end
@@ -1371,7 +1384,7 @@ module edec_tb;
       end
       3: streams[thread].error(symbol_word(MODE_ADAPTIVE, thread, 16, 1, row), ERROR_SLOT);
       default: begin
-        other = bank + NUM_BANKS * streams[thread].random.between(40, 60);
+        other = far_row(thread, bank);
         slot  = streams[thread].random.below(slot_count(row_size(other)));
         streams[thread].symbol(MODE_ADAPTIVE, other, slot, streams[thread].draw(other, slot));
       end
@@ -1544,7 +1557,7 @@ module edec_tb;
       return;
     end
     bank = (thread / 2) * (NUM_BANKS / 2) + streams[thread].random.below(NUM_BANKS / 2);
-    row  = bank + NUM_BANKS * streams[thread].random.below(SET_ROWS / NUM_BANKS);
+    row  = bank + NUM_BANKS * streams[thread].random.below(command_rows_on_bank(bank));
     slot = streams[thread].random.below(slot_count(row_size(row)));
     streams[thread].symbol(MODE_FIXED, row, slot, streams[thread].draw(row, slot));
   endfunction
@@ -2881,8 +2894,8 @@ module edec_tb;
             streams[t].literal(streams[t].random.below(2));
             streams[t].commands[$].word[28:12] = 17'h1FFFF;
           end
-          6: if (SET_ROWS < 1024) begin
-            streams[t].error(symbol_word(MODE_ADAPTIVE, t, 4, 0, SET_ROWS + i % (1024 - SET_ROWS)), ERROR_ROW);
+          6: if (SET_ROWS < ROW_FIELD_ROWS) begin
+            streams[t].error(symbol_word(MODE_ADAPTIVE, t, 4, 0, SET_ROWS + i % (ROW_FIELD_ROWS - SET_ROWS)), ERROR_ROW);
             expected_errors |= 32'h4 << (4 * t);
           end
           default: begin

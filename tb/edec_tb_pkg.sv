@@ -19,6 +19,12 @@ package edec_tb_pkg;
   localparam int NUM_THREADS    = 4;
   localparam int PROBABILITY_ONE = 32768;
 
+  // A command's row field ends at row 1,023, so above 16 banks the last rows
+  // of a set are moved only by save and restore. Every row that the bench
+  // draws for a command lies below COMMAND_ROWS.
+  localparam int ROW_FIELD_ROWS = 1024;
+  localparam int COMMAND_ROWS   = (SET_ROWS < ROW_FIELD_ROWS) ? SET_ROWS : ROW_FIELD_ROWS;
+
   typedef bit [255:0] row_t;
 
   // --------------------------------------------------------------------------
@@ -65,6 +71,8 @@ package edec_tb_pkg;
   // --------------------------------------------------------------------------
   function automatic bit [31:0] symbol_word(bit [1:0] mode, int thread, int size, int slot, int row);
     bit [31:0] word;
+    if (row >= ROW_FIELD_ROWS)
+      $fatal(1, "row %0d does not fit the command's row field", row);
     word         = '0;
     word[31:30]  = mode;
     word[29]     = thread[0];
@@ -448,7 +456,7 @@ package edec_tb_pkg;
       running = 0;
       symbols = 0;
       for (int i = 0; i < 64; i++)
-        hot.push_back(random.below(SET_ROWS));
+        hot.push_back(random.below(COMMAND_ROWS));
     endfunction
 
     function void push(bit [31:0] word, bit [15:0] expected);
@@ -565,7 +573,7 @@ package edec_tb_pkg;
       end
       if (random.chance(mix.hot_percent))
         return hot[random.below(mix.hot_rows)];
-      return random.below(SET_ROWS);
+      return random.below(COMMAND_ROWS);
     endfunction
 
     function void random_symbol(mix_t mix);

@@ -100,15 +100,16 @@ search, the adapted row and the crossbar, none through the changed logic,
 and synthesis mapped the whole block differently (140,258 cells against
 140,862).
 
-Known weaknesses, each written down where it is measured: the cell count is
-2.8 times the planned 50,000; four mutants survive and are argued
-equivalent at the ports (doc/verification.rst, section 1.6); the bench runs
-only at 14 banks in `signoff`. At 18 banks its random traffic draws rows
-from 1,024 on, which a command cannot carry, so the hazards run fails there
-in mixed traffic. The hold rule and slot reuse tests passed at 18 banks when
-run alone from a scratch copy, and the whole hazards run passed there only
-with its random rows drawn below 1,024 (doc/verification.rst, section
-1.10).
+Known weaknesses are each written down where they are measured. The cell
+count is 2.8 times the planned 50,000. Four mutants survive and are argued
+equivalent at the ports (Merula-EDEC verification plan, section 1.6). The
+bench runs only at 14 banks in `signoff`. Every row that it draws for a
+command lies below 1,024, the end of the command's row field, at any bank
+count, and at 14 banks its twelve runs give the same logs as before. From a
+scratch build at 18 banks outside `signoff`, the hazards, workload, resets,
+errors, restart and switch_state runs passed in seeds 1 to 3 and the latency
+run passed, and none showed a fault of the RTL (Merula-EDEC verification
+plan, section 1.11).
 
 ## Flow
 
