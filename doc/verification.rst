@@ -1124,10 +1124,14 @@ in the run table.
        the hazards, workload, resets, errors, restart and switch_state runs
        pass in seeds 1 to 3 and the latency run passes, with 1.846 to 1.868
        symbols a cycle and 5 cycles on all 18 banks (section 1.11).
-       Coverage and mutants were not run again.
      - Verilator build of the bench outside ``signoff`` at 14 banks on
        commit 7ea8c13 and on the change, and on a scratch copy at 18 banks.
        signoff bench (2 jobs) on the change.
+   * - Coverage and mutants with both new tests
+     - Coverage 100% of 954 lines and 422 branches. Mutants 29 of 30 and 17
+       of 20, the same survivors as at commit 8961d01 (section 1.6).
+     - signoff run of mutants and coverage (3 jobs) at commit 952d7df, 16
+       minutes
 
 The own checks of run full-17's routed netlist are recorded in
 runs/signoff-run.rst.

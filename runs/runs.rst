@@ -438,13 +438,13 @@ y = 95 to 225 um, where full-17's router left most of its markers.
    * - full-27
      - 8961d01, clean clone
      - 14
-     - global route timing stage and route slew stage, stopped before detailed route
+     - route slew stage; detailed route stopped unsaved in pass 9
      - -122.7 (placed), -35.2 (tree), -170.1 (global route), -45.2 (timing stage)
      - -28,986.8 (placed), -149.2 (tree), -319.3 (timing stage)
      - -29.2 (tree), -56.6 (global route), +9.3 (timing stage)
      - 85 on the first global route, 135 on the timing stage's new route
-     - not yet routed
-     - not yet routed
+     - 106 after pass 8
+     - 3 of 106 after pass 8
      - 64,539 (global route)
      - Placement from the data flow, section 13
    * - full-26

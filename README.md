@@ -19,9 +19,10 @@ ended in SIGNOFF FAIL with 17 checks passing (runs/routing-closure.rst,
 section 11.5). Run full-25 was built from the RTL and constraints before the
 three changes listed under RTL. Run full-27 builds the current RTL and
 constraints (commit 8961d01) from a clean clone. It ended global route at
--45.2 ps of setup with its route over capacity, and was stopped before the
-detailed route (section 13). Every open item
-is listed under Status and in `signoff/pending`.
+-45.2 ps of setup with its route over capacity. Its detailed route stood at
+106 violations after nine passes, all but one around the crossbar band, and
+was stopped unsaved, so no routed figure exists (section 13).
+Every open item is listed under Status and in `signoff/pending`.
 
 ## RTL
 
@@ -54,8 +55,8 @@ signed off at e2e7260.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | +8.3 ps in sign-off at every corner; -122.7 ps placed, -35.2 ps after the tree stage and -45.2 ps (TNS -319.3 ps) at the end of the global route timing stage, all in the lane search (missed) | full-25; full-27 |
 | Hold at FF | slack not negative | -28.3 ps in sign-off on port paths whose nets had no wires (missed), +5.1 ps on the same route with every wire kept, in sign-off's order; +9.3 ps at the end of the global route timing stage of the current RTL | full-25 and probe eco-25; full-27 |
-| Sustained throughput | at least 1.75 symbols a cycle | 1.871 symbols a cycle on the RTL | signoff bench, commit 1ef34a9 |
-| Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0 | signoff bench, commit 1ef34a9 |
+| Sustained throughput | at least 1.75 symbols a cycle | 1.871 symbols a cycle on the RTL | signoff bench, commit 952d7df |
+| Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0 | signoff bench, commit 952d7df |
 | Post-route read latency | as on the RTL | 5 cycles on all 14 banks, RTL and routed netlist | read-latency on full-25 |
 | Cells | about 50,000 (estimate), at most 150,000 | 140,258 at synthesis | full-27 (`make synth`, commit 8961d01) |
 | SLVT share | at most 25% of cells | 16.0% of 167,757 cells, routed | check-layout on full-25 |
@@ -64,10 +65,10 @@ signed off at e2e7260.
 | Clock insertion delay at SS | at most 400 ps | 147.7 to 512.4 ps routed and extracted (missed); best of three attempts 302.4 to 411.7 ps | check-clock-tree on full-25; probe cts-3 |
 | Flop-to-flop skew at SS | at most 50 ps | 364.7 ps with the reset synchroniser's intended lead, routed and extracted (missed); best of three attempts 90.6 ps | check-clock-tree on full-25; probe cts-3 |
 | SRAM clock lead at FF | at least 50 ps | 46.8 ps on bank 7 and 48.4 ps on bank 11 (missed), 54.2 to 73.2 ps on the other 12, routed and extracted; 56.0 to 80.1 ps on all 14 banks on the tree's placement estimate | check-clock-tree on full-25; full-27's tree stage |
-| Routing | no overflow, no DRC | no router marker after eight passes; sign-off's routing check fails 5 of 6 items on the 15 nets that the repair after routing left without wires (missed); 85 gcell edges of overflow on the first global route and 135 on the timing stage's new route of the current RTL | full-25; full-27 |
+| Routing | no overflow, no DRC | no router marker after eight passes; sign-off's routing check fails 5 of 6 items on the 15 nets that the repair after routing left without wires (missed); 85 gcell edges of overflow on the first global route and 135 on the timing stage's new route of the current RTL; 106 detailed route violations after nine passes of the current RTL, stopped unsaved | full-25; full-27 |
 | Static IR drop | 3% per rail | 2.66% on VDD, 2.46% on VSS, at the 48 bump points of each rail; not measured on full-25, whose power check stopped | signoff ir on full-17 |
-| Coverage | 90% of lines and branches | 100% of 954 lines and 422 branches | signoff, commit 1ef34a9 |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff, commit 1ef34a9 |
+| Coverage | 90% of lines and branches | 100% of 954 lines and 422 branches | signoff, commit 952d7df |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff, commit 952d7df |
 | Sign-off | SIGNOFF PASS | SIGNOFF FAIL, 17 checks pass; failed: gatesim, equiv, rtl, routing, power, ir, lvs, parasitics, slack and constrained; electrical open on 6 slew pins | full-25, sign-off at commit b24ae38 |
 
 ## Status
@@ -98,7 +99,15 @@ route had 85 gcell edges of overflow against full-26's 10 (runs/routing-
 closure.rst, section 13). The 20 worst placed paths are those of the lane
 search, the adapted row and the crossbar, none through the changed logic,
 and synthesis mapped the whole block differently (140,258 cells against
-140,862).
+140,862). At global route every setup miss starts at one flop of lane 0,
+`renormalize.search_range[11]`, whose clock arrives 77 ps after its
+captures' and whose output passes seven synthesis buffers in series. The
+repair after routing's threshold voltage walk gained 9 ps there on the route
+estimate, and a bypass of the chain lost 24 ps (section 13.7). The run's
+detailed route fell from 96,484 violations after the first pass to 107
+after the eighth and 106 after the ninth, where full-25's reached none
+after eight, and the router had saved no database when it was stopped
+(section 13.8).
 
 Known weaknesses are each written down where they are measured. The cell
 count is 2.8 times the planned 50,000. Four mutants survive and are argued
