@@ -9,17 +9,6 @@ read_flow_constraints
 set_dont_use [get_lib_cells $dont_use_cells]
 
 # ----------------------------------------------------------------------------
-# Synthesis buffers
-# ----------------------------------------------------------------------------
-# ABC buffers a wide fan-out as a chain of small buffers, which the placer
-# then strings across the loads. In run full-27 the fan-out of the lane's
-# search_range left placement as chains of 6 to 10 buffers, the head of
-# every failing path from placement to global route. Every synthesis
-# buffer is removed before placement, and repair after placement buffers
-# those nets again on their placed loads.
-remove_buffers
-
-# ----------------------------------------------------------------------------
 # Core reset driver
 # ----------------------------------------------------------------------------
 # The synchronised core reset reaches every core flop and clock gate in one
