@@ -98,6 +98,12 @@ foreach bank [sram_instances] {
 puts "place: $read_buffers SRAM outputs buffered"
 
 # ----------------------------------------------------------------------------
+# Fan-out trees
+# ----------------------------------------------------------------------------
+estimate_parasitics -placement
+source $flow_dir/fanout_tree.tcl
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 estimate_parasitics -placement

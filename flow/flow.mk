@@ -97,7 +97,7 @@ $(FLOW_BUILD)/3_1_global.hash: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_SCRIPTS)/glo
 $(FLOW_BUILD)/3_1_global.odb: $(FLOW_BUILD)/3_1_global.hash
 	$(call openroad_stage,3_1_global,global_place.tcl)
 
-$(FLOW_BUILD)/3_place.hash: $(FLOW_BUILD)/3_1_global.odb $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FUNC_SDC) $(FLOW_COMMON) $(FLOW_SCRIPTS)/stage_constraints.tcl flow-force
+$(FLOW_BUILD)/3_place.hash: $(FLOW_BUILD)/3_1_global.odb $(FLOW_SCRIPTS)/detail_place.tcl $(FLOW_SCRIPTS)/fanout_tree.tcl $(FLOW_SCRIPTS)/scan_stitch.tcl $(FUNC_SDC) $(FLOW_COMMON) $(FLOW_SCRIPTS)/stage_constraints.tcl flow-force
 	$(content_stamp)
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.hash
