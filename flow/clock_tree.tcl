@@ -669,6 +669,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+source $flow_dir/useful_skew.tcl
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold  -hold_margin  $hold_margin -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring

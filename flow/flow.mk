@@ -106,7 +106,7 @@ $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.hash
 # ----------------------------------------------------------------------------
 # Clock tree and routing
 # ----------------------------------------------------------------------------
-$(FLOW_BUILD)/4_cts.hash: $(FLOW_BUILD)/3_place.odb $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
+$(FLOW_BUILD)/4_cts.hash: $(FLOW_BUILD)/3_place.odb $(FLOW_SCRIPTS)/clock_tree.tcl $(FLOW_SCRIPTS)/useful_skew.tcl $(FLOW_SCRIPTS)/scan_reorder.tcl $(FUNC_SDC) $(STAGE_COMMON) flow-force
 	$(content_stamp)
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.hash
