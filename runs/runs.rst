@@ -435,6 +435,42 @@ y = 95 to 225 um, where full-17's router left most of its markers.
      - 0
      - not recorded
      - Placement from the data flow, section 10.7
+   * - full-30
+     - full-29's placement, clean clone at 27c51c2
+     - 14
+     - first global route; timing stage running at this commit
+     - -63.7 (placed, full-29), +6.8 (tree), -186.4 (global route)
+     - -1,724.1 (placed, full-29), 0.0 (tree)
+     - +3.9 (tree), -37.0 (global route)
+     - 110 on the first global route
+     - not routed
+     - not routed
+     - not recorded
+     - Placement from the data flow, section 14.5
+   * - full-29
+     - full-27's global placement, clean clone at 3a19c9a
+     - 14
+     - global route timing stage
+     - -63.7 (placed), -37.3 (tree), -161.3 (global route), -40.1 (timing stage)
+     - -1,724.1 (placed), -116.3 (tree), -300.0 (timing stage)
+     - +3.9 (tree), -40.9 (global route), +3.4 (timing stage)
+     - 92 on the placement (probe grt-place), 81 on the first global route, 149 on the timing stage's new route
+     - not routed
+     - not routed
+     - not recorded
+     - Placement from the data flow, section 14.4
+   * - full-28
+     - full-27's synthesis and floorplan, clean clone at 36bd99e
+     - 14
+     - placement; tree stage stopped
+     - -193.8 (placed)
+     - -241,985.6 (placed)
+     - not timed
+     - 203 on the placement (probe grt-place)
+     - not routed
+     - not routed
+     - not recorded
+     - Placement from the data flow, section 14.1
    * - full-27
      - 8961d01, clean clone
      - 14

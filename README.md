@@ -12,16 +12,18 @@ at tile boundaries, and AHB-Lite registers give status and counters.
 
 ![Routed edec of run full-17 before fill: banks dark grey, cells in their unit's colour as in the placed picture, signal wires M2 to M7 by layer](doc/edec_routed.png)
 
-![Global route demand over capacity per gcell, summed over M2 to M7, of run full-27's first global route, with the bank outlines](doc/edec_congestion.png)
+![Global route demand over capacity per gcell, summed over M2 to M7, of run full-30's first global route, with the bank outlines](doc/edec_congestion.png)
 
 The design is not signed off. The last whole sign-off run, on run full-25,
 ended in SIGNOFF FAIL with 17 checks passing (runs/routing-closure.rst,
 section 11.5). Run full-25 was built from the RTL and constraints before the
-three changes listed under RTL. Run full-27 builds the current RTL and
-constraints (commit 8961d01) from a clean clone. It ended global route at
--45.2 ps of setup with its route over capacity. Its detailed route stood at
-106 violations after nine passes, all but one around the crossbar band, and
-was stopped unsaved, so no routed figure exists (section 13).
+three changes listed under RTL. Runs full-27 to full-30 build the current
+RTL and constraints (commit 8961d01). Full-27's detailed route stood at 106
+violations after nine passes and was stopped unsaved (section 13). Full-30,
+with fan-out trees at placement and useful skew at the tree stage, met
+setup and hold at the end of its tree stage and reached global route, where
+its route is over capacity in the middle band (section 14). No routed
+database of the current RTL exists.
 Every open item is listed under Status and in `signoff/pending`.
 
 ## RTL
@@ -53,8 +55,8 @@ signed off at e2e7260.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | +8.3 ps in sign-off at every corner; -122.7 ps placed, -35.2 ps after the tree stage and -45.2 ps (TNS -319.3 ps) at the end of the global route timing stage, all in the lane search (missed) | full-25; full-27 |
-| Hold at FF | slack not negative | -28.3 ps in sign-off on port paths whose nets had no wires (missed), +5.1 ps on the same route with every wire kept, in sign-off's order; +9.3 ps at the end of the global route timing stage of the current RTL | full-25 and probe eco-25; full-27 |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, setup slack not negative | +8.3 ps in sign-off at every corner; -45.2 ps (TNS -319.3 ps) at the end of the global route timing stage of the current RTL, all in the lane search (missed); -63.7 ps placed, +6.8 ps after the tree stage and -186.4 ps on the first global route estimate | full-25; full-27; full-29 and full-30 |
+| Hold at FF | slack not negative | -28.3 ps in sign-off on port paths whose nets had no wires (missed), +5.1 ps on the same route with every wire kept, in sign-off's order; +9.3 ps at the end of the global route timing stage of the current RTL; +3.9 ps after the tree stage | full-25 and probe eco-25; full-27; full-30 |
 | Sustained throughput | at least 1.75 symbols a cycle | 1.871 symbols a cycle on the RTL | signoff bench, commit 952d7df |
 | Uncontended read latency | at most 5 cycles, equal for every bank | 5 cycles on all 14 banks, spread 0 | signoff bench, commit 952d7df |
 | Post-route read latency | as on the RTL | 5 cycles on all 14 banks, RTL and routed netlist | read-latency on full-25 |
@@ -65,7 +67,7 @@ signed off at e2e7260.
 | Clock insertion delay at SS | at most 400 ps | 147.7 to 512.4 ps routed and extracted (missed); best of three attempts 302.4 to 411.7 ps | check-clock-tree on full-25; probe cts-3 |
 | Flop-to-flop skew at SS | at most 50 ps | 364.7 ps with the reset synchroniser's intended lead, routed and extracted (missed); best of three attempts 90.6 ps | check-clock-tree on full-25; probe cts-3 |
 | SRAM clock lead at FF | at least 50 ps | 46.8 ps on bank 7 and 48.4 ps on bank 11 (missed), 54.2 to 73.2 ps on the other 12, routed and extracted; 56.0 to 80.1 ps on all 14 banks on the tree's placement estimate | check-clock-tree on full-25; full-27's tree stage |
-| Routing | no overflow, no DRC | no router marker after eight passes; sign-off's routing check fails 5 of 6 items on the 15 nets that the repair after routing left without wires (missed); 85 gcell edges of overflow on the first global route and 135 on the timing stage's new route of the current RTL; 106 detailed route violations after nine passes of the current RTL, stopped unsaved | full-25; full-27 |
+| Routing | no overflow, no DRC | no router marker after eight passes; sign-off's routing check fails 5 of 6 items on the 15 nets that the repair after routing left without wires (missed); 85 gcell edges of overflow on the first global route and 135 on the timing stage's new route of the current RTL; 106 detailed route violations after nine passes of the current RTL, stopped unsaved; 110 gcell edges of overflow on the first global route | full-25; full-27; full-30 |
 | Static IR drop | 3% per rail | 2.66% on VDD, 2.46% on VSS, at the 48 bump points of each rail; not measured on full-25, whose power check stopped | signoff ir on full-17 |
 | Coverage | 90% of lines and branches | 100% of 954 lines and 422 branches | signoff, commit 952d7df |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff, commit 952d7df |
@@ -96,18 +98,27 @@ attempts (runs/routing.rst).
 Run full-27, the first layout of the current RTL, placed at -122.7 ps of
 setup against -24.2 ps in full-20, full-23 and full-24, and its first global
 route had 85 gcell edges of overflow against full-26's 10 (runs/routing-
-closure.rst, section 13). The 20 worst placed paths are those of the lane
-search, the adapted row and the crossbar, none through the changed logic,
-and synthesis mapped the whole block differently (140,258 cells against
-140,862). At global route every setup miss starts at one flop of lane 0,
-`renormalize.search_range[11]`, whose clock arrives 77 ps after its
-captures' and whose output passes seven synthesis buffers in series. The
-repair after routing's threshold voltage walk gained 9 ps there on the route
-estimate, and a bypass of the chain lost 24 ps (section 13.7). The run's
-detailed route fell from 96,484 violations after the first pass to 107
-after the eighth and 106 after the ninth, where full-25's reached none
-after eight, and the router had saved no database when it was stopped
-(section 13.8).
+closure.rst, section 13). Its detailed route fell to 106 violations after
+nine passes, almost all around the crossbar band, and was stopped unsaved.
+
+Runs full-28 to full-30 took full-27's synthesis and floorplan (section 14).
+Removing every synthesis buffer before global placement (full-28) gave a
+shorter placed wire but a worse placement, -193.8 ps, and a tree stage that
+did not converge. Rebuilding only the synthesis buffer chains of four or
+more as buffer trees (full-29) placed at -63.7 ps (TNS -1,724.1 ps). Its
+tree stage ended at -37.3 ps, every miss from lane 0's `search_range`
+registers, which the tree clocked about 100 ps after the search registers
+they feed, and its global route timing stage ended at -40.1 ps (TNS
+-300.0 ps) on the same paths. Full-30 moves such capture registers behind short buffer chains
+on their own leaf nets, and its tree stage met setup at +6.8 ps and hold at
++3.9 ps. Its first global route had 110 gcell edges of overflow, most on M4
+and M6 in the middle band around the column stations' write data, and read
+-186.4 ps of setup on the route estimate. Full-30's timing stage had not
+ended at this commit, so its figures are not given.
+Placement alone does not set the overflow: full-29's placement routed
+globally with 92 edges over, against full-27's 138, yet full-29's first
+global route after its tree had 81 and full-30's 110. Its cause in the
+middle band is not found.
 
 Known weaknesses are each written down where they are measured. The cell
 count is 2.8 times the planned 50,000. Four mutants survive and are argued
@@ -123,13 +134,17 @@ plan, section 1.11).
 ## Flow
 
 The flow buffers every switching port at its pin and every SRAM output in
-its pin channel, keeps one site of padding beside each cell, and estimates
+its pin channel, rebuilds each chain of four or more synthesis buffers as a
+buffer tree, keeps one site of padding beside each cell, and estimates
 wires with resistance and capacitance calibrated against full-17's
 extraction. Scan flops replace the plain flops after synthesis, and eight
 chains are stitched after global placement and restitched by clock leaf
 after the tree, with a lockup latch on chain 0. The clock tree has leaf
 clusters of 20 within 30 um, a clock lead buffer for each SRAM, and taps
-that feed late port register leaves from below their clock gate. Repair at
+that feed late port register leaves from below their clock gate. After the
+tree's first setup repair, each register that captures a remaining miss is
+clocked later through up to three buffers on its own leaf net, as far as its
+output and hold slacks allow. Repair at
 global route runs in three stages. The first splits nets of more than 32
 loads and repairs slew 20% under the limit over the route's own
 parasitics. The second reads the constraints again over its route estimate
@@ -163,8 +178,9 @@ the end, and CI fails when either branch fails. CI skips the routability
 inflation of global placement and the setup repair after placement to save
 time, so placed timing and congestion are judged on `make place`. A clean
 CI run with an empty HOME took 24.4 minutes (1,465 s) at commit 1ef34a9
-beside the tree stage of run full-27, over the 20-minute aim, which the
-flow branch sets.
+beside the tree stage of run full-27, and 43.0 minutes (2,578 s) at commit
+3a19c9a beside the placement and tree stages of run full-29, over the
+20-minute aim, which the flow branch sets.
 
 ## Sign-off
 
@@ -227,7 +243,8 @@ block for the chip top.
 
 A stage reruns only when the content of its inputs changes. `build/` holds
 every result and is not part of the repository. Runs repeat exactly only at
-the same `FLOW_THREADS`, which runs full-26 and full-27 set to 6.
+the same `FLOW_THREADS`, which runs full-26 and full-27 set to 6 and runs
+full-28 to full-30 to 7.
 
 ## Layout
 
