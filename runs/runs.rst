@@ -438,11 +438,11 @@ y = 95 to 225 um, where full-17's router left most of its markers.
    * - full-30
      - full-29's placement, clean clone at 27c51c2
      - 14
-     - first global route; timing stage running at this commit
-     - -63.7 (placed, full-29), +6.8 (tree), -186.4 (global route)
-     - -1,724.1 (placed, full-29), 0.0 (tree)
-     - +3.9 (tree), -37.0 (global route)
-     - 110 on the first global route
+     - global route timing stage
+     - -63.7 (placed, full-29), +6.8 (tree), -186.4 (global route), -4.4 (timing stage)
+     - -1,724.1 (placed, full-29), 0.0 (tree), -5.2 (timing stage)
+     - +3.9 (tree), -37.0 (global route), +4.7 (timing stage)
+     - 110 on the first global route, 126 on the timing stage's new route
      - not routed
      - not routed
      - not recorded
