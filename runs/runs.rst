@@ -438,12 +438,12 @@ y = 95 to 225 um, where full-17's router left most of its markers.
    * - full-30
      - full-29's placement, clean clone at 27c51c2
      - 14
-     - route slew stage; detailed route in pass 7 when recorded, unsaved
+     - route slew stage; detailed route in pass 8 when recorded, unsaved
      - -63.7 (placed, full-29), +6.8 (tree), -186.4 (global route), -4.4 (timing stage), -14.8 (route slew stage)
      - -1,724.1 (placed, full-29), 0.0 (tree), -5.2 (timing stage), -30.2 (route slew stage)
      - +3.9 (tree), -37.0 (global route), +4.7 (timing stage), -14.8 (route slew stage)
      - 110 on the first global route, 126 on the timing stage's new route
-     - 61 after pass 6
+     - 60 after pass 7
      - 57 of 61 after pass 6, on the south-east corner of bank 5
      - not recorded
      - Placement from the data flow, sections 14.5 and 14.6

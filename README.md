@@ -23,7 +23,7 @@ violations after nine passes and was stopped unsaved (section 13). Full-30,
 with fan-out trees at placement and useful skew at the tree stage, met
 setup and hold at the end of its tree stage and ended global route 4.4 ps
 short of setup, with its route over capacity in the middle band. Its
-detailed route fell to 61 violations after seven passes, 57 of them on one
+detailed route fell to 60 violations after eight passes, most of them on one
 corner of bank 5, and was still running unsaved when the record was written
 (section 14). No routed database of the current RTL exists.
 Every open item is listed under Status and in `signoff/pending`.
@@ -69,7 +69,7 @@ signed off at e2e7260.
 | Clock insertion delay at SS | at most 400 ps | 147.7 to 512.4 ps routed and extracted (missed); best of three attempts 302.4 to 411.7 ps | check-clock-tree on full-25; probe cts-3 |
 | Flop-to-flop skew at SS | at most 50 ps | 364.7 ps with the reset synchroniser's intended lead, routed and extracted (missed); best of three attempts 90.6 ps | check-clock-tree on full-25; probe cts-3 |
 | SRAM clock lead at FF | at least 50 ps | 46.8 ps on bank 7 and 48.4 ps on bank 11 (missed), 54.2 to 73.2 ps on the other 12, routed and extracted; 56.0 to 80.1 ps on all 14 banks on the tree's placement estimate | check-clock-tree on full-25; full-27's tree stage |
-| Routing | no overflow, no DRC | no router marker after eight passes; sign-off's routing check fails 5 of 6 items on the 15 nets that the repair after routing left without wires (missed); 85 gcell edges of overflow on the first global route and 135 on the timing stage's new route of the current RTL; 106 detailed route violations after nine passes of the current RTL, stopped unsaved; 110 gcell edges of overflow on the first global route and 126 on the timing stage's new route, 61 detailed route violations after seven passes, unsaved | full-25; full-27; full-30 |
+| Routing | no overflow, no DRC | no router marker after eight passes; sign-off's routing check fails 5 of 6 items on the 15 nets that the repair after routing left without wires (missed); 85 gcell edges of overflow on the first global route and 135 on the timing stage's new route of the current RTL; 106 detailed route violations after nine passes of the current RTL, stopped unsaved; 110 gcell edges of overflow on the first global route and 126 on the timing stage's new route, 60 detailed route violations after eight passes, unsaved | full-25; full-27; full-30 |
 | Static IR drop | 3% per rail | 2.66% on VDD, 2.46% on VSS, at the 48 bump points of each rail; not measured on full-25, whose power check stopped | signoff ir on full-17 |
 | Coverage | 90% of lines and branches | 100% of 954 lines and 422 branches | signoff, commit 952d7df |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | signoff, commit 952d7df |
@@ -122,8 +122,9 @@ detailed route left 61 violations after seven passes, against full-27's
 177, and 57 of them lie on the south-east corner of bank 5, where the gap
 between the second and third bank pairs of the north row opens into the
 middle band. From then on one router thread worked alone on that corner
-for most of each pass, and the stage was still running, with nothing
-saved, when the record was written.
+for most of each pass. The eighth pass took 22 minutes and removed one
+marker, and the stage was still running, with nothing saved, when the
+record was written.
 Placement alone does not set the overflow: full-29's placement routed
 globally with 92 edges over, against full-27's 138, yet full-29's first
 global route after its tree had 81 and full-30's 110. Its cause in the
